@@ -1,0 +1,368 @@
+Impatiens-QM specification
+==========================
+
+Impatiens-QM is the queue manager of a 25.6 Tb/s switch's shared packet buffer.
+It keeps 512 egress queues (32 ports of 16 classes) as rings of 4 KB pages in a
+64 MB external buffer, hands a cell address to every admitted enqueue, and
+returns the address to read on every dequeue. A page holds 16 cells of 256
+bytes. The block is eight identical slices (``qm_slice``, one per group of four
+egress ports) under a top level (``qm_top``), built in ASAP7 for 800 MHz. Ports
+and registers are tabled in the interface document; this page gives the rules
+behind them and the implementation plan.
+
+Terms
+-----
+
+``PAGES``
+  Pages per slice, a parameter of ``qm_slice`` and ``qm_top``. It is 2,048
+  until the first synthesis sets it within 1,536 to 2,560. Buffer capacity is
+  ``8 * PAGES * 16`` cells, and every address fits 19 bits.
+
+queue ``q``
+  9 bits: slice ``q[8:6]``, port ``q[5:4]``, class ``q[3:0]``. A slice owns 64
+  queues, 32 of each parity. Even classes are even queues.
+
+ring slot
+  Each queue has a ring of 32 slots, each naming one page. The queue's cells
+  run from its head (slot, offset) to its tail (slot, offset) in ring order.
+
+pages held ``P[q]``, cells held ``N[q]``
+  Occupancy registers of each queue. ``P`` is 0 to 32, ``N`` 0 to 512.
+
+Normal operation
+----------------
+
+Enqueue
+~~~~~~~
+
+An ingress lane sends a queue number. The top steers it to the slice
+``q[8:6]`` and to that slice's even or odd enqueue port, so a slice takes at
+most one even and one odd enqueue per cycle. The slice decides admission,
+allocates a new page when the tail's page is full, and returns the cell
+address or a drop.
+
+For an admitted enqueue the slice's tail state moves on by one cell:
+
+* If the queue has never been enqueued since reset, a page is opened in ring
+  slot 0 and the cell is offset 0 of that page.
+* Otherwise, if the last cell written was offset 15 of the tail page, a page
+  is opened in the next ring slot (slot + 1 modulo 32) and the cell is offset
+  0 of it.
+* Otherwise the cell is the next offset of the tail page.
+
+Opening a page takes a page from the slice's free bitmap, writes its number to
+the ring slot, and adds one to ``P[q]``. Every admitted enqueue adds one to
+``N[q]``.
+
+Dequeue
+~~~~~~~
+
+An egress scheduler sends a 5-bit queue index on the lane of the queue's
+parity. If ``N[q]`` is zero the response is ``empty`` and nothing changes.
+Otherwise the cell at the head is returned:
+
+* A queue that has never been dequeued since reset starts at slot 0, offset 0.
+* The page is read from the ring slot at the head's slot, on every dequeue.
+* If the offset was 15, the page is freed, ``P[q]`` falls by one and the head
+  moves to offset 0 of the next slot. Otherwise the head moves to the next
+  offset.
+
+Every such dequeue subtracts one from ``N[q]``. A page is freed only when its
+last cell leaves, so a queue that drains in mid-page keeps that page
+(``N = 0``, ``P = 1``) and its next enqueue continues in it. An idle queue
+holds at most one page.
+
+Allocation
+~~~~~~~~~~
+
+The free bitmap of a slice holds one bit per page, set when the page is free.
+In each cycle the even lane's request, if any, takes the lowest-numbered free
+page, and the odd lane's request takes the lowest free page that the even
+lane did not take. Pages freed by the two dequeue lanes in a cycle are free
+from the next cycle on, and a page freed in cycle ``t`` can be granted in
+cycle ``t + 1``. After reset every page is free.
+
+The slice's free count is the number of set bits of its bitmap register. It is
+registered, so the value seen at the slice's ``free_count`` port in cycle
+``u`` is the number of free pages in cycle ``u``.
+
+Admission
+~~~~~~~~~
+
+An enqueue of queue ``q`` of class ``c`` in cycle ``u`` (slice stage E1) is
+admitted when all of these hold:
+
+* ``P[q]`` is below the threshold of class ``c``;
+* if it needs a page, ``P[q]`` is below 32 (the ring has room);
+* if it needs a page, a page is free for it. When both lanes need a page and
+  only one is free, the even lane gets it and the odd enqueue is dropped.
+
+The threshold is the free-page total ``T(u)`` scaled by the class's 4-bit code
+``k``: ``T << (k - 8)`` for ``k >= 8`` and ``T >> (8 - k)`` for ``k < 8``, so
+the multiple runs from 1/256 (code 0) to 128 (code 15). Code 8 (the reset
+value) makes the threshold equal to the total. With code 0 and a total below
+256 the threshold is 0 and every enqueue to the class is dropped.
+
+``T(u)`` is the sum of the eight slices' free counts of cycle ``u - 4``. It
+passes the slice's free-count register, two adder stages, a broadcast register
+and the slice's input register, so a change of the bitmap at the end of cycle
+``v`` reaches admission in cycle ``v + 5``. During reset and for the first
+four cycles after it, the counts taken for the sum are ``PAGES`` per slice.
+
+A dropped enqueue changes no state.
+
+Same-cycle rules
+~~~~~~~~~~~~~~~~
+
+Occupancy is read at the start of a cycle and written at its end. Where two
+operations meet, the outcome is:
+
+============================================ ==================================================
+case                                         outcome
+============================================ ==================================================
+enqueue (E1) and dequeue (D1) of one queue   each sees ``N`` and ``P`` as they stood at the start
+in one cycle                                 of the cycle; both changes apply. A dequeue of an
+                                             empty queue is empty even though a cell is admitted
+                                             in that cycle.
+same case, head taking offset 15 of the      the page is freed and, as the tail's last offset was
+tail's page                                  15, the enqueue opens a new page in the next slot
+                                             (``P`` goes 1 to 1)
+same case, head in mid-page                  no page moves; the cell count stays unchanged
+two enqueues, even and odd lane, both        the even lane takes the lowest free page; the odd
+needing a page                               lane the second lowest, or is dropped if none is left
+dequeue frees page ``p`` in cycle ``t``      ``p`` can be granted in ``t + 1``, to either lane
+enqueues of one queue in back-to-back        the second sees the first's tail state and
+cycles                                       occupancy (write-through cache)
+dequeues of one queue in back-to-back        the second sees the first's head state
+cycles
+dequeue reaching a slot opened in the last   the page comes from the ring-slot cache
+few cycles
+============================================ ==================================================
+
+Two enqueues never meet on one queue in one cycle, since a queue has one
+parity and each parity has one lane. The same holds for dequeues.
+
+Latency and pipelines
+---------------------
+
+Each row names the register that holds the operation in that cycle, counted
+from acceptance at the pin (the edge that ends cycle 0).
+
+===== ======================================= ==========================================
+cycle enqueue                                 dequeue
+===== ======================================= ==========================================
+1     top skid buffer; crossbar arbitration   top egress boundary register
+2     crossbar slot register                  slice input register (D0), head-state read
+3     transport register above the slice      D1: head state from bank or cache, empty
+                                              check, occupancy update, page-table read
+4     slice input register (E0), tail-state   D2: page from bank or ring-slot cache,
+      read                                    address formed, page freed on offset 15
+5     E1: tail state from bank or cache,      slice output register
+      admission, grant, occupancy update
+6     slice output register; page-table and   top boundary register, response at the pin
+      tail-state writes
+7     transport register above the slice,
+      slice base added; enqueue notice at
+      the egress pin
+8     lane response register, response at
+      the pin
+===== ======================================= ==========================================
+
+An enqueue therefore answers in 8 cycles and a dequeue in 6, against a limit
+of 10. Both pipelines take one operation per lane in every cycle, so the block
+moves 16 enqueues and 16 dequeues per cycle (12.8 G cells/s each way at
+800 MHz) when no two lanes want one slot.
+
+Crossbar and ordering
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ingress lane has a two-entry buffer. In each cycle the oldest request of
+every lane asks for its slot ``2 * q[8:6] + q[0]``. Each of the 16 slots grants
+one lane by round robin: it takes the first requesting lane in the order
+``ptr, ptr + 1, ... , ptr + 15`` (modulo 16), where ``ptr`` is the slot's
+pointer, and then sets ``ptr`` to the granted lane plus one. A slot that grants
+nothing keeps its pointer. Pointers are 0 after reset. A lane that is not
+granted keeps its request for the next cycle. ``req_ready`` is high in a cycle
+when the lane's buffer holds at most one request at the start of it.
+
+Every slot has the same fixed latency, so each lane receives its responses in
+request order, at most one per cycle, without a reorder buffer. The top keeps
+for each slot the lane number of each operation in flight, and the slot's base
+``slice * PAGES * 16`` is added to the slice's 16-bit address on the way back.
+
+Free count path
+~~~~~~~~~~~~~~~
+
+================ ===============================================================
+cycle            register
+================ ===============================================================
+``v``            bitmap updated at the end of the cycle
+``v + 1``        slice free-count register
+``v + 2``        top adder stage 1 (four pair sums)
+``v + 3``        top adder stage 2 (the total)
+``v + 4``        broadcast register
+``v + 5``        slice input register, used by admission
+================ ===============================================================
+
+Slice internals
+---------------
+
+Storage
+~~~~~~~
+
+================ ====================== ======= =================================================
+storage          form                   count   contents
+================ ====================== ======= =================================================
+page table       ``fakeregfile_128x64`` 4       banks 0, 1 even queues, 2, 3 odd. Word address
+                                                ``{qi[3:0], slot[4:2]}``, bank ``qi[4]`` within the
+                                                parity, slot ``slot[1:0]`` in bits
+                                                ``12j + 11 : 12j``, written through the bit mask
+tail state       ``fakeregfile_32x46``  2       tail-even, tail-odd: slot (5), last offset (4),
+                                                tail page (12), one word per queue index
+head state       ``fakeregfile_32x46``  2       head-even, head-odd: slot (5), offset (4)
+free bitmap      flops                  PAGES   words of 32 pages, each with a registered
+                                                summary (any free, lowest and second lowest)
+occupancy        flops                  64      ``N`` (10), ``P`` (6), never-enqueued and
+                                                never-dequeued flags
+================ ====================== ======= =================================================
+
+Here ``qi`` is the 5-bit queue index within the parity. Memory contents are
+never initialised. Each enqueue lane reads and writes only its parity's tail
+bank and page-table banks, and each dequeue lane only its head bank and reads
+its page-table banks, so one read and one write port per bank suffice.
+
+The macros are typical-only models, so every path that ends or starts at a
+macro carries a 10% derate, and every figure resting on them is an estimate.
+
+Write-through caches
+~~~~~~~~~~~~~~~~~~~~
+
+A state word is read in E0 (D0) and written two cycles after that read, so the
+next operation on the same queue would read a stale word from the bank. Each
+state bank has a fully associative cache of the four newest state words,
+keyed by queue index. The next state is loaded into the cache at the end of the
+cycle that computes it, ahead of the bank write, and a read takes the newest
+matching valid entry, else the bank. Each parity also keeps the ring slots
+written in the last four cycles, keyed by queue index and slot, because a head
+that meets its tail reads the slot that the tail opened a cycle or two
+earlier. The caches are emptied by reset. They change no result: a design
+without them would return the same values if its banks were written and read
+in one cycle.
+
+Allocator
+~~~~~~~~~
+
+The allocation loop runs from the bitmap flops through the search and back in
+one cycle. Each 32-page word keeps a registered summary: any page free, the
+index of its lowest free page and of its second lowest, and whether it has two.
+A grant searches the 64 word flags for the first two words with a free page,
+selects the two lowest pages from their summaries, clears the granted bits,
+sets the freed bits, and each word recomputes its summary from its own next
+value. The lowest and second-lowest free pages depend only on registers, so
+they are found while admission is still deciding, and the lane requests only
+gate the bit clears. The grants are exactly those of the rule above in every
+cycle, and the bench compares each one with the reference model.
+
+Configuration ring node
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each node is one ``cfg_clk`` register stage of the ring. When it takes a frame,
+it holds the write flag, register number and data stable and raises a request
+level. The ``clk`` side sees the request through a two-stage synchronizer,
+carries out the access, holds the read data and raises an acknowledge level,
+which returns through a two-stage synchronizer. The node then lowers its
+request, waits until the acknowledge has fallen, and inserts the answer. Every
+crossing is a synchronizer or data qualified by one. The core's reset reaches
+the ring side through a synchronizer, and while it reads as asserted the node
+answers frames with ``retry``.
+
+Admission and the ring node of each slice sit side by side near the enqueue
+pipeline, with free placement room around them, for the reserved-minimum
+change.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are each synchronized by two stages in their own
+domain at the top, then pass one distribution register, whose outputs drive
+the top's logic and the slices' reset pins directly. All resets inside the RTL
+are synchronous. Counting rising edges of the domain's clock, with the edge
+that first samples the pin low as edge 1, registers take their reset values
+from edge 4 on. With the edge that first samples the pin high as edge 1, they
+take them for the last time at edge 3. In scan mode the pins drive the resets
+directly.
+
+================= ======================================================================
+reset             effect
+================= ======================================================================
+``rst_n`` alone   every core port deasserts ``ready`` and ``valid``; requests in flight
+                  are lost and get no response; the bitmap returns to all free, every
+                  queue to never used with ``N = P = 0``, caches are emptied, pointers
+                  return to 0 and configuration registers to their reset values. The
+                  ring keeps running; frames to any node get ``retry`` while the core
+                  reads as in reset on the ring side. An access that a node took
+                  before the reset is carried out after it ends.
+``cfg_rst_n``     only the ring's frame stages and the ring side of each node's
+alone             handshake are reset. ``ring_in_ready`` is low, frames in the ring are
+                  lost, and an access in flight may or may not have been made. The core
+                  keeps its configuration and its traffic.
+================= ======================================================================
+
+``req_ready`` and ``deq_ready`` are low while the core is in reset and rise at
+the first edge after its last reset edge (edge 4 above), so a request can be
+accepted at edge 5. ``ring_in_ready`` rises in the same way on ``cfg_clk``,
+when every node has left its reset, since all nodes leave it at the same edge.
+The free-count stage registers reset to the values that ``PAGES`` free pages
+per slice give, so ``T`` is ``8 * PAGES`` until real counts arrive.
+
+Test and clock gating
+---------------------
+
+Every flop is a scan flop. Clock gates (``qm_clock_gate``, the kit's ICG) sit on
+the bitmap words, the occupancy registers and the caches, with ``scan_en`` on
+their test pin. Chains hold at most about 1,200 flops, never mix ``clk`` and
+``cfg_clk``, and never end on a synchronizer's first stage. ``scan_mode`` makes
+the reset pins drive the resets directly. The modes are ``func`` and
+``shift`` (``scan_en`` and ``scan_mode`` high, ``clk`` and ``cfg_clk`` at
+10 ns).
+
+Floorplan
+---------
+
+The die is about 2:1, long side east-west. The eight slices stand in one row,
+slice 0 at the west, with channels of at most 12 um between them. A north strip
+holds the crossbar at the middle of the north edge, where the ingress pins are
+grouped, and the transport registers above each slice. A south strip holds the
+egress boundary registers under each slice and the clock trunk. A narrow west
+strip holds the ring, scan, reset and clock pins.
+
+Inside a slice the enqueue pins are on the north edge, the dequeue pins on the
+south edge, the ring enters on the west edge and leaves on the east edge, and
+the clock pin is at the middle of the south edge. The bitmap and allocator sit
+in the middle. The page-table banks form two columns on the west and east
+edges, pins turned inward, with the tail-state banks above them near the
+enqueue pipeline and the head-state banks below near the dequeue pipeline.
+Slices route to M5 and the top to M7.
+
+The slice outline follows from the first full synthesis at 54% utilization and
+is recorded in runs/ with the cell count that sets it.
+
+Clocking
+--------
+
+The clock pin is at the southwest corner. The top's own trunk runs in the south
+strip to the middle of the die and branches as a balanced tree to the eight
+slice clock pins and the top's register groups. Every register of the block
+must see its clock 595 ps after the pin at the slow corner on average, with a
+spread of at most 100 ps. The slice tree's latency is measured first, and the
+trunk makes up the rest. ``cfg_clk`` has its own small tree.
+
+Power
+-----
+
+Static IR drop is held to 3% of each rail in total: 0.5% inside a slice and
+2.5% in the top's grid from the bumps to the slice pins, at the slow corner,
+with each 128x64 bank at 2.0 mW and each 32x46 bank at 0.8 mW. A slice draws
+about 14 mW, 11.2 mW of it in its banks. The slice grid is M1 rails with straps
+up to M6 and pins on M6. The top's grid rises to M9 and is fed at a bump
+pattern, each bump given as feed points along the straps under its pad.

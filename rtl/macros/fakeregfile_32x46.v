@@ -1,0 +1,28 @@
+// Simulation model of fakeregfile_32x46, written from its Liberty pins.
+// A read returns the word as it stood before a write to the same address in
+// the same cycle. Contents start unknown.
+module fakeregfile_32x46 (
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [4:0]  raddr_in,
+  output reg  [45:0] rdata_out,
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [4:0]  waddr_in,
+  input  wire [45:0] wdata_in,
+  input  wire [45:0] wmask_in
+);
+
+  reg [45:0] mem [0:31];
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
