@@ -1,0 +1,54 @@
+Design review
+=============
+
+The plan was read against the requirements before design work started, by
+readers who had no part in it, looking for cases that break it. Each finding
+below was checked against the plan and the plan was changed as stated. The
+last column names the bench run (``+test=`` name) or the flow run that covers
+it. A finding whose run has not yet passed says so.
+
+==== ========== ============================================== ============================================== ==============================
+id   severity   failing case                                   fix                                            covered by
+==== ========== ============================================== ============================================== ==============================
+R1   serious    The first enqueue of a queue writes only its   Never-enqueued and never-dequeued flags per    bench ``first_use``; Murphi
+                tail word and the page table, so its first     queue in flops. The first enqueue opens slot   pipeline model
+                dequeue reads an unwritten head word, forms    0 and the first dequeue starts at slot 0,
+                an arbitrary address and frees an arbitrary    offset 0, and writes the head word.
+                page. The same at every refill.
+R2   serious    A head that kept a prefetched next page        The head word holds slot and offset only.      bench ``short_queue``; Murphi
+                returns a stale page on a short queue, leaks   Every dequeue reads the page table at its      pipeline model
+                the real page and frees the stale one while    slot, through the ring-slot cache. Dequeue
+                it is in use.                                  latency is 6 cycles.
+R3   moderate   A cache that held only written words missed    A cache entry is loaded with the next state    bench ``back_to_back``
+                the write still in flight, so two back-to-back at the end of the cycle that computes it,
+                cells of one queue got one address.            ahead of the bank write.
+R4   serious    A dequeue draining a queue in mid-page freed   A page is freed only when the head takes its   bench ``same_cycle``; Murphi
+                the page while a same-cycle enqueue was        last cell. A drained queue keeps its partial   pipeline model
+                admitted into it.                              page. The specification gives the outcome of
+                                                               every same-cycle pair.
+R5   serious    One toggle loaded every copy of the            Configuration registers live in the ``clk``    bench ``core_reset``,
+                configuration, so ``cfg_rst_n`` alone          domain under ``rst_n``. Each node moves an     ``ring_reset``
+                reloaded defaults into the running core and    access by a synchronized request and
+                writes made during ``rst_n`` were lost.        acknowledge, and returns ``retry`` while busy
+                                                               or while its core is in reset.
+R6   moderate   Frames sent during ``cfg_rst_n``, or before    ``ring_in_ready`` from a register in the top's bench ``ring_reset``
+                every slice left it, were silently dropped.    node, low until every node has left reset.
+R7   moderate   The address ``slice, page, cell`` ran past     Address ``(slice * PAGES + page) * 16 + cell``, every bench run checks each
+                the buffer for slices 4 to 7 and was not       with the slice base added per slot by the top. address against the model
+                dense at 1,536 or 2,560 pages.
+R8   serious    The per-word bitmap update may push the slice  The allocator is synthesized alone first,      first synthesis, recorded in
+                to 33,000 to 44,000 cells, past its outline.   ``PAGES`` is then set, and the outline is      runs/
+                                                               derived from the first full synthesis.
+R9   moderate   With each bump a single feed point the top's   The split is 0.5% in the slice and 2.5% in the ``signoff run`` ir at both
+                grid reads about 2.2% of drop, over a 2.0%     top, and each bump is entered as points along  levels (not yet run)
+                share.                                         the straps under its pad.
+==== ========== ============================================== ============================================== ==============================
+
+The readers also worked through, and found sound: in-order responses per lane
+through the crossbar, the five-cycle free-count path, two grants and two frees
+per cycle, the even lane taking the last free page, one read and one write per
+bank, ring and occupancy widths, threshold shifts at codes 0 and 15,
+synchronous resets for scan, chain lengths, macro fit in a 50 x 210 um slice,
+die aspect and channels, pin counts per edge, port budgets with boundary
+registers, the crossbar's transport cycle, SRAM paths, the reach of a 595 ps
+insertion delay, and the top's own cell count.
