@@ -1,0 +1,1040 @@
+// Reference model of qm_top, cycle by cycle at the pins
+package qm_model;
+
+  localparam int LANES = 16;
+  localparam int SLOTS = 16;
+  localparam int SLICES = 8;
+  localparam int QUEUES = 512;
+  localparam int WORDS = 80;
+  localparam int DEPTH = 16;
+  localparam int NODES = 9;
+  localparam int TRACKS = 16 + NODES;
+  localparam bit [15:0] CODE_RESET = 16'h8888;
+
+  // Frame fates as seen at ring_out
+  localparam int FRAME_IN_RING = 0;
+  localparam int FRAME_RETRIED = 1;
+  localparam int FRAME_TAKEN = 2;
+  localparam int FRAME_ANSWERED = 3;
+  localparam int FRAME_LOST = 4;
+  localparam int FRAME_PASSED = 5;
+
+  class block_model;
+
+    int pages;
+    int errors;
+    int error_lines;
+
+    // Pin images, written by the bench before each edge
+    bit in_rst_n;
+    bit [15:0] in_ing_valid;
+    bit [143:0] in_ing_queue;
+    bit [15:0] in_deq_valid;
+    bit [79:0] in_deq_queue;
+    bit [15:0] seen_req_ready;
+    bit [15:0] seen_ing_valid;
+    bit [15:0] seen_ing_drop;
+    bit [303:0] seen_ing_addr;
+    bit [15:0] seen_deq_ready;
+    bit [15:0] seen_deq_valid;
+    bit [15:0] seen_deq_empty;
+    bit [303:0] seen_deq_addr;
+    bit [15:0] seen_enq_valid;
+    bit [79:0] seen_enq_queue;
+
+    // Predicted outputs for the current cycle
+    bit out_req_ready [LANES];
+    bit out_ing_valid [LANES];
+    bit out_ing_drop [LANES];
+    int out_ing_addr [LANES];
+    bit out_deq_ready [SLOTS];
+    bit out_deq_valid [SLOTS];
+    bit out_deq_empty [SLOTS];
+    int out_deq_addr [SLOTS];
+    bit out_enq_valid [SLOTS];
+    int out_enq_queue [SLOTS];
+
+    // Core reset image and cycle count
+    longint cycle;
+    bit checking;
+    bit rst_d1;
+    bit rst_d2;
+    bit rst_d3;
+    bit core_in_reset;
+    bit pin_low_seen;
+    realtime reset_from [8];
+    realtime reset_until [8];
+    int reset_windows;
+    bit accepted_ing [LANES];
+    bit accepted_deq [SLOTS];
+
+    // Ingress lane buffers and crossbar pointers
+    int lane_count [LANES];
+    int lane_entry [LANES][2];
+    int pointer [SLOTS];
+
+    // Queue state
+    bit never_enq [QUEUES];
+    bit never_deq [QUEUES];
+    int cells [QUEUES];
+    int held [QUEUES];
+    int tail_slot [QUEUES];
+    int tail_offset [QUEUES];
+    int tail_page [QUEUES];
+    int head_slot [QUEUES];
+    int head_offset [QUEUES];
+    int ring_page [QUEUES][32];
+
+    // Free bitmap per slice and the free-total path
+    bit [31:0] bitmap [SLICES][WORDS];
+    int free_count [SLICES];
+    int lowest_word [SLICES];
+    int total_by_cycle [8];
+    int current_total;
+
+    // Class code registers, with every value a pending access may have left
+    bit [15:0] code_value [SLICES][4][4];
+    int code_values [SLICES][4];
+
+    // Operations in flight, by cycle modulo DEPTH
+    bit e1_valid [DEPTH][SLOTS];
+    int e1_lane [DEPTH][SLOTS];
+    int e1_queue [DEPTH][SLOTS];
+    bit d1_valid [DEPTH][SLOTS];
+    int d1_index [DEPTH][SLOTS];
+    int free_pending_count [DEPTH];
+    int free_pending_slice [DEPTH][SLOTS];
+    int free_pending_page [DEPTH][SLOTS];
+    bit sched_ing_valid [DEPTH][LANES];
+    bit sched_ing_drop [DEPTH][LANES];
+    int sched_ing_addr [DEPTH][LANES];
+    bit sched_deq_valid [DEPTH][SLOTS];
+    bit sched_deq_empty [DEPTH][SLOTS];
+    int sched_deq_addr [DEPTH][SLOTS];
+    bit sched_enq_valid [DEPTH][SLOTS];
+    int sched_enq_queue [DEPTH][SLOTS];
+
+    // Event counts that tests require
+    int count_admitted;
+    int count_drop_threshold;
+    int count_drop_ring;
+    int count_drop_page;
+    int count_drop_page_odd;
+    int count_dequeued;
+    int count_empty;
+    int count_page_freed;
+    int count_same_cycle_mid;
+    int count_same_cycle_last;
+    int count_same_cycle_empty;
+    int count_lane_full;
+    int count_grant_wait;
+    int count_first_enqueue;
+    int count_first_dequeue;
+    int count_ring_wrap;
+    int count_retry;
+    int count_answer;
+    int count_pass;
+    int count_lost;
+
+    // Ring image
+    bit cfg_in_valid;
+    bit [29:0] cfg_in_data;
+    bit cfg_in_rst_n;
+    bit cfg_seen_ready;
+    bit cfg_seen_valid;
+    bit [29:0] cfg_seen_data;
+    bit out_ring_ready;
+    longint rcycle;
+    bit ring_checking;
+    bit crst_d1;
+    bit crst_d2;
+    bit crst_d3;
+    bit ring_accepted;
+    int ring_last_id;
+    int next_frame_id;
+    int frame_state [int];
+    bit [29:0] frame_answer [int];
+
+    // Frames in the ring, by acceptance cycle modulo 16
+    bit acc_valid [16];
+    bit [29:0] acc_frame [16];
+    realtime acc_time [16];
+    longint acc_cycle [16];
+    int acc_id [16];
+    bit acc_code_added [16];
+
+    // Expected read data, tracked from acceptance to answer
+    int track_kind [TRACKS];
+    bit track_code [TRACKS];
+    int track_min [TRACKS];
+    int track_max [TRACKS];
+    bit [15:0] track_list [TRACKS][6];
+    int track_list_count [TRACKS];
+    bit track_reset_crossed [TRACKS];
+
+    // One access per node at most
+    bit node_busy [NODES];
+    longint node_take_cycle [NODES];
+    longint node_answer_cycle [NODES];
+    bit [29:0] node_frame [NODES];
+    int node_id [NODES];
+
+    function new();
+      pages = 0;
+      errors = 0;
+      error_lines = 0;
+      cycle = 0;
+      checking = 0;
+      rst_d1 = 1;
+      rst_d2 = 1;
+      rst_d3 = 1;
+      core_in_reset = 0;
+      pin_low_seen = 0;
+      reset_windows = 0;
+      rcycle = 0;
+      ring_checking = 0;
+      crst_d1 = 1;
+      crst_d2 = 1;
+      crst_d3 = 1;
+      out_ring_ready = 0;
+      ring_accepted = 0;
+      ring_last_id = -1;
+      next_frame_id = 0;
+      for (int i = 0; i < 16; i++)
+        acc_valid[i] = 0;
+      for (int i = 0; i < TRACKS; i++)
+        clear_track(i);
+      for (int n = 0; n < NODES; n++) begin
+        node_busy[n] = 0;
+        node_take_cycle[n] = -1000;
+        node_answer_cycle[n] = -1000;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        for (int r = 0; r < 4; r++) begin
+          code_value[s][r][0] = CODE_RESET;
+          code_values[s][r] = 1;
+        end
+      end
+      clear_counts();
+      reset_core();
+    endfunction
+
+    function void clear_counts();
+      count_admitted = 0;
+      count_drop_threshold = 0;
+      count_drop_ring = 0;
+      count_drop_page = 0;
+      count_drop_page_odd = 0;
+      count_dequeued = 0;
+      count_empty = 0;
+      count_page_freed = 0;
+      count_same_cycle_mid = 0;
+      count_same_cycle_last = 0;
+      count_same_cycle_empty = 0;
+      count_lane_full = 0;
+      count_grant_wait = 0;
+      count_first_enqueue = 0;
+      count_first_dequeue = 0;
+      count_ring_wrap = 0;
+      count_retry = 0;
+      count_answer = 0;
+      count_pass = 0;
+      count_lost = 0;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (error_lines < 12) begin
+        $display("BENCH FAIL %s", message);
+        error_lines++;
+      end
+    endfunction
+
+    // Queue number helpers
+    function int queue_of(int slice, int parity, int index);
+      return slice * 64 + index * 2 + parity;
+    endfunction
+
+    function int slot_of(int queue);
+      return 2 * (queue >> 6) + (queue & 1);
+    endfunction
+
+    function longint threshold(int total, int code);
+      longint wide;
+      wide = total;
+      if (code >= 8)
+        return wide << (code - 8);
+      return wide >> (8 - code);
+    endfunction
+
+    // Pages per slice, learnt from the top node's pages register
+    function void set_pages(int value);
+      pages = value;
+      reset_free_pages();
+    endfunction
+
+    function void reset_free_pages();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          for (int b = 0; b < 32; b++)
+            bitmap[s][w][b] = (w * 32 + b < pages);
+        end
+        free_count[s] = pages;
+        lowest_word[s] = 0;
+      end
+      for (int i = 0; i < 8; i++)
+        total_by_cycle[i] = 8 * pages;
+      current_total = 8 * pages;
+    endfunction
+
+    // Core state after reset
+    function void reset_core();
+      for (int l = 0; l < LANES; l++) begin
+        lane_count[l] = 0;
+        out_req_ready[l] = 0;
+        out_ing_valid[l] = 0;
+        out_ing_drop[l] = 0;
+        out_ing_addr[l] = 0;
+        accepted_ing[l] = 0;
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        pointer[k] = 0;
+        out_deq_ready[k] = 0;
+        out_deq_valid[k] = 0;
+        out_deq_empty[k] = 0;
+        out_deq_addr[k] = 0;
+        out_enq_valid[k] = 0;
+        out_enq_queue[k] = 0;
+        accepted_deq[k] = 0;
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        never_enq[q] = 1;
+        never_deq[q] = 1;
+        cells[q] = 0;
+        held[q] = 0;
+        tail_slot[q] = 0;
+        tail_offset[q] = 0;
+        tail_page[q] = 0;
+        head_slot[q] = 0;
+        head_offset[q] = 0;
+      end
+      reset_free_pages();
+      for (int d = 0; d < DEPTH; d++) begin
+        free_pending_count[d] = 0;
+        for (int k = 0; k < SLOTS; k++) begin
+          e1_valid[d][k] = 0;
+          d1_valid[d][k] = 0;
+          sched_ing_valid[d][k] = 0;
+          sched_ing_drop[d][k] = 0;
+          sched_ing_addr[d][k] = 0;
+          sched_deq_valid[d][k] = 0;
+          sched_deq_empty[d][k] = 0;
+          sched_deq_addr[d][k] = 0;
+          sched_enq_valid[d][k] = 0;
+          sched_enq_queue[d][k] = 0;
+        end
+      end
+    endfunction
+
+    // Configuration registers return to defaults. A write still in flight
+    // may land on either side of the reset, so both values stay possible.
+    function void reset_codes();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int r = 0; r < 4; r++)
+          settle_code(s, r, CODE_RESET);
+      end
+      for (int i = 0; i < TRACKS; i++) begin
+        bit [29:0] frame;
+        if (i < 16 && !acc_valid[i])
+          continue;
+        if (i >= 16 && !node_busy[i - 16])
+          continue;
+        frame = i < 16 ? acc_frame[i] : node_frame[i - 16];
+        if (frame[29] && frame[28:25] >= 1 && frame[24:18] < 4) begin
+          void'(add_code(frame));
+          track_reset_crossed[i] = 1;
+        end
+        if (track_code[i])
+          add_track_value(i, CODE_RESET);
+      end
+    endfunction
+
+    function bit add_code(bit [29:0] frame);
+      int s;
+      int r;
+      bit [15:0] value;
+      s = frame[28:25] - 1;
+      r = frame[24:18];
+      value = frame[17:2];
+      for (int i = 0; i < code_values[s][r]; i++) begin
+        if (code_value[s][r][i] == value)
+          return 0;
+      end
+      if (code_values[s][r] == 4)
+        return 0;
+      code_value[s][r][code_values[s][r]] = value;
+      code_values[s][r]++;
+      return 1;
+    endfunction
+
+    function void remove_code(bit [29:0] frame);
+      int s;
+      int r;
+      int kept;
+      s = frame[28:25] - 1;
+      r = frame[24:18];
+      kept = 0;
+      for (int i = 0; i < code_values[s][r]; i++) begin
+        if (code_value[s][r][i] != frame[17:2]) begin
+          code_value[s][r][kept] = code_value[s][r][i];
+          kept++;
+        end
+      end
+      if (kept > 0)
+        code_values[s][r] = kept;
+    endfunction
+
+    function void settle_code(int s, int r, bit [15:0] value);
+      code_value[s][r][0] = value;
+      code_values[s][r] = 1;
+    endfunction
+
+    function int code_of(int s, int c, int which);
+      bit [15:0] word;
+      word = code_value[s][c / 4][which];
+      return (word >> (4 * (c % 4))) & 15;
+    endfunction
+
+    // Lowest free page of a slice, or -1
+    function int lowest_free(int s);
+      for (int w = lowest_word[s]; w < WORDS; w++) begin
+        if (bitmap[s][w] != 0) begin
+          lowest_word[s] = w;
+          for (int b = 0; b < 32; b++) begin
+            if (bitmap[s][w][b])
+              return w * 32 + b;
+          end
+        end
+      end
+      lowest_word[s] = WORDS;
+      return -1;
+    endfunction
+
+    function void take_page(int s, int page);
+      bitmap[s][page / 32][page % 32] = 0;
+      free_count[s]--;
+    endfunction
+
+    function void release_page(int s, int page);
+      if (bitmap[s][page / 32][page % 32])
+        fail($sformatf("model: page %0d of slice %0d freed twice", page, s));
+      bitmap[s][page / 32][page % 32] = 1;
+      free_count[s]++;
+      if (page / 32 < lowest_word[s])
+        lowest_word[s] = page / 32;
+    endfunction
+
+    function int address_of(int s, int page, int offset);
+      return (s * pages + page) * 16 + offset;
+    endfunction
+
+    // Outputs of the cycle that ends at this edge
+    function void compare_outputs();
+      for (int l = 0; l < LANES; l++) begin
+        int dut_addr;
+        dut_addr = seen_ing_addr[19 * l +: 19];
+        if (seen_req_ready[l] != out_req_ready[l])
+          fail($sformatf("cycle %0d ingress lane %0d req_ready dut %0d model %0d", cycle, l, seen_req_ready[l], out_req_ready[l]));
+        if (seen_ing_valid[l] != out_ing_valid[l] || seen_ing_drop[l] != out_ing_drop[l] || dut_addr != out_ing_addr[l])
+          fail($sformatf("cycle %0d ingress lane %0d response valid/drop/addr dut %0d/%0d/0x%05h model %0d/%0d/0x%05h",
+                         cycle, l, seen_ing_valid[l], seen_ing_drop[l], dut_addr, out_ing_valid[l], out_ing_drop[l], out_ing_addr[l]));
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        int dut_addr;
+        int dut_queue;
+        dut_addr = seen_deq_addr[19 * k +: 19];
+        dut_queue = seen_enq_queue[5 * k +: 5];
+        if (seen_deq_ready[k] != out_deq_ready[k])
+          fail($sformatf("cycle %0d egress link %0d lane %0d deq_ready dut %0d model %0d", cycle, k / 2, k % 2, seen_deq_ready[k], out_deq_ready[k]));
+        if (seen_deq_valid[k] != out_deq_valid[k] || seen_deq_empty[k] != out_deq_empty[k] || dut_addr != out_deq_addr[k])
+          fail($sformatf("cycle %0d egress link %0d lane %0d dequeue response valid/empty/addr dut %0d/%0d/0x%05h model %0d/%0d/0x%05h",
+                         cycle, k / 2, k % 2, seen_deq_valid[k], seen_deq_empty[k], dut_addr, out_deq_valid[k], out_deq_empty[k], out_deq_addr[k]));
+        if (seen_enq_valid[k] != out_enq_valid[k] || dut_queue != out_enq_queue[k])
+          fail($sformatf("cycle %0d egress link %0d lane %0d enqueue notice valid/queue dut %0d/%0d model %0d/%0d",
+                         cycle, k / 2, k % 2, seen_enq_valid[k], dut_queue, out_enq_valid[k], out_enq_queue[k]));
+      end
+    endfunction
+
+    // One rising edge of clk
+    function void core_edge(realtime now);
+      bit reset_edge;
+      if (checking)
+        compare_outputs();
+
+      // reset pin through two synchronizer stages and the distribution register
+      reset_edge = !rst_d3;
+      if (!in_rst_n && rst_d1 && !pin_low_seen) begin
+        pin_low_seen = 1;
+        reset_from[reset_windows % 8] = now;
+        reset_until[reset_windows % 8] = 1.0e12;
+        reset_windows++;
+      end
+      if (!reset_edge && core_in_reset) begin
+        reset_until[(reset_windows - 1) % 8] = now;
+        pin_low_seen = 0;
+      end
+      rst_d3 = rst_d2;
+      rst_d2 = rst_d1;
+      rst_d1 = in_rst_n;
+
+      if (reset_edge) begin
+        reset_core();
+        if (!core_in_reset)
+          reset_codes();
+        core_in_reset = 1;
+        checking = 1;
+      end
+      else begin
+        core_in_reset = 0;
+        core_cycle();
+      end
+      track_core_values();
+      cycle++;
+    endfunction
+
+    function void core_cycle();
+      int t;
+      int dn [int];
+      int dp [int];
+      int head_taken [int];
+      t = int'(cycle % DEPTH);
+
+      // D1: head state, empty check, page read; frees land one cycle later
+      for (int k = 0; k < SLOTS; k++) begin
+        if (d1_valid[t][k]) begin
+          int s;
+          int q;
+          int hs;
+          int ho;
+          int page;
+          int next;
+          s = k / 2;
+          q = queue_of(s, k % 2, d1_index[t][k]);
+          d1_valid[t][k] = 0;
+          next = (t + 3) % DEPTH;
+          sched_deq_valid[next][k] = 1;
+          head_taken[q] = cells[q] == 0 ? -1 : (never_deq[q] ? 0 : head_offset[q]);
+          if (cells[q] == 0) begin
+            sched_deq_empty[next][k] = 1;
+            sched_deq_addr[next][k] = 0;
+            count_empty++;
+          end
+          else begin
+            if (never_deq[q]) begin
+              hs = 0;
+              ho = 0;
+              count_first_dequeue++;
+            end
+            else begin
+              hs = head_slot[q];
+              ho = head_offset[q];
+            end
+            page = ring_page[q][hs];
+            sched_deq_empty[next][k] = 0;
+            sched_deq_addr[next][k] = address_of(s, page, ho);
+            never_deq[q] = 0;
+            dn[q] = dn.exists(q) ? dn[q] - 1 : -1;
+            if (ho == 15) begin
+              int f;
+              dp[q] = dp.exists(q) ? dp[q] - 1 : -1;
+              head_slot[q] = (hs + 1) % 32;
+              head_offset[q] = 0;
+              f = (t + 1) % DEPTH;
+              free_pending_slice[f][free_pending_count[f]] = s;
+              free_pending_page[f][free_pending_count[f]] = page;
+              free_pending_count[f]++;
+              count_page_freed++;
+            end
+            else begin
+              head_slot[q] = hs;
+              head_offset[q] = ho + 1;
+            end
+            count_dequeued++;
+          end
+        end
+      end
+
+      // E1: admission and grants on the state at the start of the cycle
+      for (int k = 0; k < SLOTS; k++) begin
+        if (e1_valid[t][k]) begin
+          int s;
+          int q;
+          int lane;
+          int c;
+          int total;
+          bit need;
+          bit admitted;
+          bit threshold_ok;
+          int page;
+          int next_note;
+          int next_rsp;
+          s = k / 2;
+          q = e1_queue[t][k];
+          lane = e1_lane[t][k];
+          c = q & 15;
+          e1_valid[t][k] = 0;
+          total = total_by_cycle[int'((cycle + 4) % 8)];
+          need = never_enq[q] || tail_offset[q] == 15;
+          threshold_ok = held[q] < threshold(total, code_of(s, c, 0));
+          for (int i = 1; i < code_values[s][c / 4]; i++) begin
+            if ((held[q] < threshold(total, code_of(s, c, i))) != threshold_ok)
+              fail($sformatf("cycle %0d slice %0d class %0d: a class code write overlaps an enqueue that it decides (bench stimulus)", cycle, s, c));
+          end
+          page = -1;
+          admitted = threshold_ok;
+          if (admitted && need) begin
+            if (held[q] >= 32) begin
+              admitted = 0;
+              count_drop_ring++;
+            end
+            else begin
+              page = lowest_free(s);
+              if (page < 0) begin
+                admitted = 0;
+                count_drop_page++;
+                if (k % 2 == 1)
+                  count_drop_page_odd++;
+              end
+            end
+          end
+          else if (!admitted)
+            count_drop_threshold++;
+          if (admitted && head_taken.exists(q)) begin
+            if (head_taken[q] < 0)
+              count_same_cycle_empty++;
+            else if (cells[q] == 1 && head_taken[q] == 15 && need)
+              count_same_cycle_last++;
+            else if (cells[q] == 1)
+              count_same_cycle_mid++;
+          end
+          next_rsp = (t + 3) % DEPTH;
+          next_note = (t + 2) % DEPTH;
+          sched_ing_valid[next_rsp][lane] = 1;
+          sched_ing_drop[next_rsp][lane] = !admitted;
+          sched_ing_addr[next_rsp][lane] = 0;
+          if (admitted) begin
+            if (need) begin
+              int slot;
+              if (never_enq[q]) begin
+                slot = 0;
+                count_first_enqueue++;
+              end
+              else
+                slot = (tail_slot[q] + 1) % 32;
+              if (!never_enq[q] && slot == 0)
+                count_ring_wrap++;
+              take_page(s, page);
+              ring_page[q][slot] = page;
+              tail_slot[q] = slot;
+              tail_offset[q] = 0;
+              tail_page[q] = page;
+              dp[q] = dp.exists(q) ? dp[q] + 1 : 1;
+            end
+            else
+              tail_offset[q] = tail_offset[q] + 1;
+            never_enq[q] = 0;
+            dn[q] = dn.exists(q) ? dn[q] + 1 : 1;
+            sched_ing_addr[next_rsp][lane] = address_of(s, tail_page[q], tail_offset[q]);
+            sched_enq_valid[next_note][k] = 1;
+            sched_enq_queue[next_note][k] = (q >> 1) & 31;
+            count_admitted++;
+          end
+        end
+      end
+
+      // occupancy written at the end of the cycle
+      foreach (dn[q])
+        cells[q] += dn[q];
+      foreach (dp[q])
+        held[q] += dp[q];
+
+      // D2 frees of this cycle
+      for (int i = 0; i < free_pending_count[t]; i++)
+        release_page(free_pending_slice[t][i], free_pending_page[t][i]);
+      free_pending_count[t] = 0;
+
+      // crossbar: oldest request of every lane, round robin per slot
+      for (int l = 0; l < LANES; l++)
+        accepted_ing[l] = 0;
+      begin
+        bit lane_granted [LANES];
+        for (int l = 0; l < LANES; l++)
+          lane_granted[l] = 0;
+        for (int k = 0; k < SLOTS; k++) begin
+          for (int i = 0; i < LANES; i++) begin
+            int l;
+            l = (pointer[k] + i) % LANES;
+            if (lane_count[l] > 0 && slot_of(lane_entry[l][0]) == k) begin
+              int e;
+              e = (t + 4) % DEPTH;
+              e1_valid[e][k] = 1;
+              e1_lane[e][k] = l;
+              e1_queue[e][k] = lane_entry[l][0];
+              lane_granted[l] = 1;
+              pointer[k] = (l + 1) % LANES;
+              break;
+            end
+          end
+        end
+        for (int l = 0; l < LANES; l++) begin
+          if (lane_count[l] > 0 && !lane_granted[l])
+            count_grant_wait++;
+          if (lane_granted[l]) begin
+            lane_entry[l][0] = lane_entry[l][1];
+            lane_count[l]--;
+          end
+        end
+      end
+
+      // ingress acceptance into the lane buffer
+      for (int l = 0; l < LANES; l++) begin
+        if (in_ing_valid[l] && out_req_ready[l]) begin
+          lane_entry[l][lane_count[l]] = in_ing_queue[9 * l +: 9];
+          lane_count[l]++;
+          accepted_ing[l] = 1;
+        end
+        if (lane_count[l] == 2)
+          count_lane_full++;
+      end
+
+      // egress acceptance
+      for (int k = 0; k < SLOTS; k++) begin
+        accepted_deq[k] = 0;
+        if (in_deq_valid[k] && out_deq_ready[k]) begin
+          int d;
+          d = (t + 3) % DEPTH;
+          d1_valid[d][k] = 1;
+          d1_index[d][k] = in_deq_queue[5 * k +: 5];
+          accepted_deq[k] = 1;
+        end
+      end
+
+      // registered outputs of the next cycle
+      begin
+        int o;
+        int total;
+        o = int'((cycle + 1) % DEPTH);
+        for (int l = 0; l < LANES; l++) begin
+          out_req_ready[l] = lane_count[l] <= 1;
+          out_ing_valid[l] = sched_ing_valid[o][l];
+          out_ing_drop[l] = sched_ing_drop[o][l];
+          out_ing_addr[l] = sched_ing_addr[o][l];
+          sched_ing_valid[o][l] = 0;
+          sched_ing_drop[o][l] = 0;
+          sched_ing_addr[o][l] = 0;
+        end
+        for (int k = 0; k < SLOTS; k++) begin
+          out_deq_ready[k] = 1;
+          out_deq_valid[k] = sched_deq_valid[o][k];
+          out_deq_empty[k] = sched_deq_empty[o][k];
+          out_deq_addr[k] = sched_deq_addr[o][k];
+          out_enq_valid[k] = sched_enq_valid[o][k];
+          out_enq_queue[k] = sched_enq_queue[o][k];
+          sched_deq_valid[o][k] = 0;
+          sched_deq_empty[o][k] = 0;
+          sched_deq_addr[o][k] = 0;
+          sched_enq_valid[o][k] = 0;
+          sched_enq_queue[o][k] = 0;
+        end
+        total = 0;
+        for (int s = 0; s < SLICES; s++)
+          total += free_count[s];
+        total_by_cycle[int'((cycle + 1) % 8)] = total;
+      end
+    endfunction
+
+    // Free total that admission uses in the cycle after this edge
+    function void track_core_values();
+      current_total = total_by_cycle[int'((cycle + 1 + 4) % 8)];
+      for (int i = 0; i < TRACKS; i++) begin
+        int value;
+        if (track_kind[i] == 1)
+          value = current_total;
+        else if (track_kind[i] >= 2)
+          value = free_count[track_kind[i] - 2];
+        else
+          continue;
+        if (value < track_min[i])
+          track_min[i] = value;
+        if (value > track_max[i])
+          track_max[i] = value;
+      end
+    endfunction
+
+    // Ring
+
+    function void add_track_value(int i, bit [15:0] value);
+      for (int j = 0; j < track_list_count[i]; j++) begin
+        if (track_list[i][j] == value)
+          return;
+      end
+      if (track_list_count[i] < 6) begin
+        track_list[i][track_list_count[i]] = value;
+        track_list_count[i]++;
+      end
+    endfunction
+
+    function void clear_track(int i);
+      track_kind[i] = 0;
+      track_code[i] = 0;
+      track_list_count[i] = 0;
+      track_reset_crossed[i] = 0;
+    endfunction
+
+    function void move_track(int from, int to);
+      track_kind[to] = track_kind[from];
+      track_code[to] = track_code[from];
+      track_min[to] = track_min[from];
+      track_max[to] = track_max[from];
+      track_list[to] = track_list[from];
+      track_list_count[to] = track_list_count[from];
+      track_reset_crossed[to] = track_reset_crossed[from];
+      clear_track(from);
+    endfunction
+
+    // Start the expected-data record of a frame just accepted
+    function void start_track(int i, bit [29:0] frame);
+      int n;
+      int r;
+      n = frame[28:25];
+      r = frame[24:18];
+      clear_track(i);
+      if (frame[29]) begin
+        add_track_value(i, frame[17:2]);
+        return;
+      end
+      if (n == 0 && r == 0) begin
+        track_kind[i] = 1;
+        track_min[i] = current_total;
+        track_max[i] = current_total;
+      end
+      else if (n == 0 && r == 1)
+        add_track_value(i, pages);
+      else if (n > 0 && r < 4) begin
+        track_code[i] = 1;
+        for (int j = 0; j < code_values[n - 1][r]; j++)
+          add_track_value(i, code_value[n - 1][r][j]);
+      end
+      else if (n > 0 && r == 4) begin
+        track_kind[i] = 2 + n - 1;
+        track_min[i] = free_count[n - 1];
+        track_max[i] = free_count[n - 1];
+      end
+      else
+        add_track_value(i, 0);
+    endfunction
+
+    // Core reset as the ring side may see it
+    function void reset_overlap(realtime from_time, realtime to_time, output bit certain, output bit possible);
+      certain = 0;
+      possible = 0;
+      for (int w = 0; w < 8 && w < reset_windows; w++) begin
+        if (reset_from[w] + 50.0 <= from_time && to_time <= reset_until[w])
+          certain = 1;
+        if (reset_from[w] <= to_time && from_time <= reset_until[w] + 50.0)
+          possible = 1;
+      end
+    endfunction
+
+    function void check_answer(bit [29:0] frame);
+      int n;
+      int i;
+      bit [15:0] data;
+      n = frame[28:25];
+      data = frame[17:2];
+      if (!frame[1] || frame[0] || n >= NODES || !node_busy[n] || frame[29:18] != node_frame[n][29:18]) begin
+        fail($sformatf("cfg cycle %0d ring_out frame 0x%08h matches no access in flight", rcycle, frame));
+        return;
+      end
+      i = 16 + n;
+      if (track_kind[i] == 0) begin
+        bit found;
+        found = 0;
+        for (int j = 0; j < track_list_count[i]; j++) begin
+          if (track_list[i][j] == data)
+            found = 1;
+        end
+        if (!node_frame[n][29] && n == 0 && node_frame[n][24:18] == 1 && pages == 0) begin
+          found = 1;
+          set_pages(data);
+        end
+        if (!found)
+          fail($sformatf("cfg cycle %0d node %0d register %0d %s answer data 0x%04h, expected 0x%04h%s",
+                         rcycle, n, node_frame[n][24:18], node_frame[n][29] ? "write" : "read", data, track_list[i][0],
+                         track_list_count[i] > 1 ? " or another value still possible" : ""));
+      end
+      else if (data < track_min[i] || data > track_max[i])
+        fail($sformatf("cfg cycle %0d node %0d register %0d read 0x%04h outside %0d to %0d", rcycle, n, node_frame[n][24:18], data, track_min[i], track_max[i]));
+      if (n > 0 && node_frame[n][24:18] < 4) begin
+        if (node_frame[n][29] && !track_reset_crossed[i])
+          settle_code(n - 1, node_frame[n][24:18], data);
+        else if (!node_frame[n][29])
+          settle_code(n - 1, node_frame[n][24:18], data);
+      end
+      clear_track(i);
+      node_busy[n] = 0;
+      node_answer_cycle[n] = rcycle;
+      frame_state[node_id[n]] = FRAME_ANSWERED;
+      frame_answer[node_id[n]] = frame;
+      count_answer++;
+    endfunction
+
+    // Frame due at ring_out in the cycle ending now, if any; returns 1 when
+    // it holds the slot
+    function bit check_due_frame();
+      int i;
+      bit [29:0] frame;
+      int n;
+      bit busy_possible;
+      bit busy_certain;
+      bit reset_certain;
+      bit reset_possible;
+      longint c;
+      i = int'((rcycle + 6) % 16);
+      if (!acc_valid[i] || acc_cycle[i] != rcycle - 10)
+        return 0;
+      frame = acc_frame[i];
+      n = frame[28:25];
+      acc_valid[i] = 0;
+      if (frame[1] || frame[0] || n >= NODES) begin
+        if (!cfg_seen_valid || cfg_seen_data != frame)
+          fail($sformatf("cfg cycle %0d frame 0x%08h should pass unchanged, ring_out valid %0d data 0x%08h", rcycle, frame, cfg_seen_valid, cfg_seen_data));
+        frame_state[acc_id[i]] = FRAME_PASSED;
+        clear_track(i);
+        count_pass++;
+        return 1;
+      end
+      c = acc_cycle[i];
+      busy_possible = node_busy[n] || node_answer_cycle[n] > c;
+      busy_certain = busy_possible && c - node_take_cycle[n] <= 3;
+      reset_overlap(acc_time[i], acc_time[i] + 100.0, reset_certain, reset_possible);
+      if (cfg_seen_valid && cfg_seen_data == (frame | 30'd1)) begin
+        if (!busy_possible && !reset_possible)
+          fail($sformatf("cfg cycle %0d node %0d returned retry for 0x%08h while idle and out of reset", rcycle, n, frame));
+        frame_state[acc_id[i]] = FRAME_RETRIED;
+        if (acc_code_added[i])
+          remove_code(frame);
+        clear_track(i);
+        count_retry++;
+        return 1;
+      end
+      if (busy_certain || reset_certain)
+        fail($sformatf("cfg cycle %0d node %0d took frame 0x%08h, expected retry (%s)", rcycle, n, frame, busy_certain ? "node busy" : "core in reset"));
+      if (node_busy[n])
+        fail($sformatf("cfg cycle %0d node %0d took frame 0x%08h with an access already in flight", rcycle, n, frame));
+      node_busy[n] = 1;
+      node_take_cycle[n] = c;
+      node_frame[n] = frame;
+      node_id[n] = acc_id[i];
+      move_track(i, 16 + n);
+      frame_state[acc_id[i]] = FRAME_TAKEN;
+      return 0;
+    endfunction
+
+    // Everything at ring_out in the cycle ending now
+    function void check_ring_out();
+      if (!check_due_frame()) begin
+        if (cfg_seen_valid)
+          check_answer(cfg_seen_data);
+        else if (cfg_seen_data != 0)
+          fail($sformatf("cfg cycle %0d ring_out_data 0x%08h while ring_out_valid is low", rcycle, cfg_seen_data));
+      end
+      for (int n = 0; n < NODES; n++) begin
+        if (node_busy[n] && rcycle - node_take_cycle[n] > 400) begin
+          fail($sformatf("cfg cycle %0d node %0d never answered frame 0x%08h", rcycle, n, node_frame[n]));
+          node_busy[n] = 0;
+        end
+      end
+    endfunction
+
+    // One rising edge of cfg_clk
+    function void ring_edge(realtime now);
+      bit reset_edge;
+      if (ring_checking) begin
+        if (cfg_seen_ready != out_ring_ready)
+          fail($sformatf("cfg cycle %0d ring_in_ready dut %0d model %0d", rcycle, cfg_seen_ready, out_ring_ready));
+        check_ring_out();
+      end
+
+      reset_edge = !crst_d3;
+      crst_d3 = crst_d2;
+      crst_d2 = crst_d1;
+      crst_d1 = cfg_in_rst_n;
+      ring_accepted = 0;
+
+      if (reset_edge) begin
+        // frames in the ring and accesses in flight are lost
+        for (int i = 0; i < 16; i++) begin
+          if (acc_valid[i]) begin
+            frame_state[acc_id[i]] = FRAME_LOST;
+            count_lost++;
+          end
+          acc_valid[i] = 0;
+          clear_track(i);
+        end
+        // A node that lost an access may still be closing its handshake
+        // on the clk side, so it may answer retry for a while.
+        for (int n = 0; n < NODES; n++) begin
+          if (node_busy[n]) begin
+            frame_state[node_id[n]] = FRAME_LOST;
+            count_lost++;
+            node_answer_cycle[n] = rcycle + 30;
+          end
+          node_busy[n] = 0;
+          clear_track(16 + n);
+        end
+        out_ring_ready = 0;
+        ring_checking = 1;
+      end
+      else begin
+        if (cfg_in_valid && out_ring_ready) begin
+          int i;
+          i = int'(rcycle % 16);
+          if (acc_valid[i])
+            fail("model: ring acceptance slot still in use");
+          acc_valid[i] = 1;
+          acc_frame[i] = cfg_in_data;
+          acc_time[i] = now;
+          acc_cycle[i] = rcycle;
+          acc_id[i] = next_frame_id;
+          acc_code_added[i] = 0;
+          frame_state[next_frame_id] = FRAME_IN_RING;
+          if (cfg_in_data[29] && !cfg_in_data[1] && !cfg_in_data[0] && cfg_in_data[28:25] >= 1
+              && cfg_in_data[28:25] <= 8 && cfg_in_data[24:18] < 4) begin
+            acc_code_added[i] = add_code(cfg_in_data);
+          end
+          start_track(i, cfg_in_data);
+          ring_accepted = 1;
+          ring_last_id = next_frame_id;
+          next_frame_id++;
+        end
+        out_ring_ready = 1;
+      end
+      rcycle++;
+    endfunction
+
+    // Nothing may be left in flight at the end of a test
+    function void final_checks();
+      for (int n = 0; n < NODES; n++) begin
+        if (node_busy[n])
+          fail($sformatf("node %0d still holds frame 0x%08h at the end", n, node_frame[n]));
+      end
+      for (int i = 0; i < 16; i++) begin
+        if (acc_valid[i])
+          fail($sformatf("frame 0x%08h still in the ring at the end", acc_frame[i]));
+      end
+    endfunction
+
+  endclass
+
+endpackage

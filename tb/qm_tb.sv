@@ -1,0 +1,1182 @@
+// Self-checking testbench of qm_top against the reference model
+`timescale 1ns/1ps
+
+module qm_tb;
+
+  import qm_model::*;
+
+  // Clocks
+  real period_ns;
+  bit clk;
+  bit cfg_clk;
+  longint tb_cycle;
+
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock runs 0.3% slow so that its phase drifts across clk
+  initial begin
+    cfg_clk = 0;
+    #3.3;
+    forever #5.015 cfg_clk = ~cfg_clk;
+  end
+
+  // Pins
+  logic rst_n;
+  logic cfg_rst_n;
+  logic [15:0] ing_valid;
+  logic [143:0] ing_queue;
+  wire [15:0] ing_ready;
+  wire [15:0] ing_rsp_valid;
+  wire [15:0] ing_rsp_drop;
+  wire [303:0] ing_rsp_addr;
+  logic [15:0] deq_valid;
+  logic [79:0] deq_queue;
+  wire [15:0] deq_ready;
+  wire [15:0] deq_rsp_valid;
+  wire [15:0] deq_rsp_empty;
+  wire [303:0] deq_rsp_addr;
+  wire [15:0] enq_valid;
+  wire [79:0] enq_queue;
+  logic ring_in_valid;
+  logic [29:0] ring_in_data;
+  wire ring_in_ready;
+  wire ring_out_valid;
+  wire [29:0] ring_out_data;
+  wire [59:0] scan_out;
+
+  qm_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_clk         (cfg_clk),
+    .cfg_rst_n       (cfg_rst_n),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (60'd0),
+    .scan_out        (scan_out),
+    .ing0_req_valid  (ing_valid[3:0]),
+    .ing0_req_ready  (ing_ready[3:0]),
+    .ing0_req_queue  (ing_queue[35:0]),
+    .ing0_rsp_valid  (ing_rsp_valid[3:0]),
+    .ing0_rsp_drop   (ing_rsp_drop[3:0]),
+    .ing0_rsp_addr   (ing_rsp_addr[75:0]),
+    .ing1_req_valid  (ing_valid[7:4]),
+    .ing1_req_ready  (ing_ready[7:4]),
+    .ing1_req_queue  (ing_queue[71:36]),
+    .ing1_rsp_valid  (ing_rsp_valid[7:4]),
+    .ing1_rsp_drop   (ing_rsp_drop[7:4]),
+    .ing1_rsp_addr   (ing_rsp_addr[151:76]),
+    .ing2_req_valid  (ing_valid[11:8]),
+    .ing2_req_ready  (ing_ready[11:8]),
+    .ing2_req_queue  (ing_queue[107:72]),
+    .ing2_rsp_valid  (ing_rsp_valid[11:8]),
+    .ing2_rsp_drop   (ing_rsp_drop[11:8]),
+    .ing2_rsp_addr   (ing_rsp_addr[227:152]),
+    .ing3_req_valid  (ing_valid[15:12]),
+    .ing3_req_ready  (ing_ready[15:12]),
+    .ing3_req_queue  (ing_queue[143:108]),
+    .ing3_rsp_valid  (ing_rsp_valid[15:12]),
+    .ing3_rsp_drop   (ing_rsp_drop[15:12]),
+    .ing3_rsp_addr   (ing_rsp_addr[303:228]),
+    .egr0_deq_valid  (deq_valid[1:0]),
+    .egr0_deq_ready  (deq_ready[1:0]),
+    .egr0_deq_queue  (deq_queue[9:0]),
+    .egr0_rsp_valid  (deq_rsp_valid[1:0]),
+    .egr0_rsp_empty  (deq_rsp_empty[1:0]),
+    .egr0_rsp_addr   (deq_rsp_addr[37:0]),
+    .egr0_enq_valid  (enq_valid[1:0]),
+    .egr0_enq_queue  (enq_queue[9:0]),
+    .egr1_deq_valid  (deq_valid[3:2]),
+    .egr1_deq_ready  (deq_ready[3:2]),
+    .egr1_deq_queue  (deq_queue[19:10]),
+    .egr1_rsp_valid  (deq_rsp_valid[3:2]),
+    .egr1_rsp_empty  (deq_rsp_empty[3:2]),
+    .egr1_rsp_addr   (deq_rsp_addr[75:38]),
+    .egr1_enq_valid  (enq_valid[3:2]),
+    .egr1_enq_queue  (enq_queue[19:10]),
+    .egr2_deq_valid  (deq_valid[5:4]),
+    .egr2_deq_ready  (deq_ready[5:4]),
+    .egr2_deq_queue  (deq_queue[29:20]),
+    .egr2_rsp_valid  (deq_rsp_valid[5:4]),
+    .egr2_rsp_empty  (deq_rsp_empty[5:4]),
+    .egr2_rsp_addr   (deq_rsp_addr[113:76]),
+    .egr2_enq_valid  (enq_valid[5:4]),
+    .egr2_enq_queue  (enq_queue[29:20]),
+    .egr3_deq_valid  (deq_valid[7:6]),
+    .egr3_deq_ready  (deq_ready[7:6]),
+    .egr3_deq_queue  (deq_queue[39:30]),
+    .egr3_rsp_valid  (deq_rsp_valid[7:6]),
+    .egr3_rsp_empty  (deq_rsp_empty[7:6]),
+    .egr3_rsp_addr   (deq_rsp_addr[151:114]),
+    .egr3_enq_valid  (enq_valid[7:6]),
+    .egr3_enq_queue  (enq_queue[39:30]),
+    .egr4_deq_valid  (deq_valid[9:8]),
+    .egr4_deq_ready  (deq_ready[9:8]),
+    .egr4_deq_queue  (deq_queue[49:40]),
+    .egr4_rsp_valid  (deq_rsp_valid[9:8]),
+    .egr4_rsp_empty  (deq_rsp_empty[9:8]),
+    .egr4_rsp_addr   (deq_rsp_addr[189:152]),
+    .egr4_enq_valid  (enq_valid[9:8]),
+    .egr4_enq_queue  (enq_queue[49:40]),
+    .egr5_deq_valid  (deq_valid[11:10]),
+    .egr5_deq_ready  (deq_ready[11:10]),
+    .egr5_deq_queue  (deq_queue[59:50]),
+    .egr5_rsp_valid  (deq_rsp_valid[11:10]),
+    .egr5_rsp_empty  (deq_rsp_empty[11:10]),
+    .egr5_rsp_addr   (deq_rsp_addr[227:190]),
+    .egr5_enq_valid  (enq_valid[11:10]),
+    .egr5_enq_queue  (enq_queue[59:50]),
+    .egr6_deq_valid  (deq_valid[13:12]),
+    .egr6_deq_ready  (deq_ready[13:12]),
+    .egr6_deq_queue  (deq_queue[69:60]),
+    .egr6_rsp_valid  (deq_rsp_valid[13:12]),
+    .egr6_rsp_empty  (deq_rsp_empty[13:12]),
+    .egr6_rsp_addr   (deq_rsp_addr[265:228]),
+    .egr6_enq_valid  (enq_valid[13:12]),
+    .egr6_enq_queue  (enq_queue[69:60]),
+    .egr7_deq_valid  (deq_valid[15:14]),
+    .egr7_deq_ready  (deq_ready[15:14]),
+    .egr7_deq_queue  (deq_queue[79:70]),
+    .egr7_rsp_valid  (deq_rsp_valid[15:14]),
+    .egr7_rsp_empty  (deq_rsp_empty[15:14]),
+    .egr7_rsp_addr   (deq_rsp_addr[303:266]),
+    .egr7_enq_valid  (enq_valid[15:14]),
+    .egr7_enq_queue  (enq_queue[79:70]),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_ready   (ring_in_ready),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data)
+  );
+
+  // Model and run settings
+  block_model model;
+  string test_name;
+  int seed;
+  int unsigned random_state;
+
+  // Workload figures, taken at the DUT pins
+  longint window_start;
+  longint window_end;
+  int window_enq;
+  int window_deq;
+  int worst_enq_latency;
+  int worst_deq_latency;
+  longint enq_accept_cycle [16][$];
+  longint deq_accept_cycle [16][$];
+
+  initial begin
+    model = new();
+    tb_cycle = 0;
+    rst_n = 0;
+    cfg_rst_n = 0;
+    ing_valid = 0;
+    ing_queue = 0;
+    deq_valid = 0;
+    deq_queue = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    window_start = -1;
+    window_end = -1;
+    window_enq = 0;
+    window_deq = 0;
+    worst_enq_latency = 0;
+    worst_deq_latency = 0;
+    traffic_on = 0;
+    traffic_enq_percent = 0;
+    traffic_deq_percent = 0;
+    traffic_spread = 1;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
+    if (random_state == 0)
+      random_state = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+  end
+
+  // Outputs are sampled mid-cycle and compared at the next rising edge
+  always @(negedge clk) begin
+    model.seen_req_ready = ing_ready;
+    model.seen_ing_valid = ing_rsp_valid;
+    model.seen_ing_drop = ing_rsp_drop;
+    model.seen_ing_addr = ing_rsp_addr;
+    model.seen_deq_ready = deq_ready;
+    model.seen_deq_valid = deq_rsp_valid;
+    model.seen_deq_empty = deq_rsp_empty;
+    model.seen_deq_addr = deq_rsp_addr;
+    model.seen_enq_valid = enq_valid;
+    model.seen_enq_queue = enq_queue;
+    if (model.errors > 0) begin
+      $display("BENCH FAIL test %s stopped at cycle %0d after %0d mismatches", test_name, tb_cycle, model.errors);
+      $finish;
+    end
+  end
+
+  always @(posedge clk) begin
+    model.in_rst_n = rst_n;
+    model.in_ing_valid = ing_valid;
+    model.in_ing_queue = ing_queue;
+    model.in_deq_valid = deq_valid;
+    model.in_deq_queue = deq_queue;
+    model.core_edge($realtime);
+    measure();
+    tb_cycle++;
+  end
+
+  always @(negedge cfg_clk) begin
+    model.cfg_seen_ready = ring_in_ready;
+    model.cfg_seen_valid = ring_out_valid;
+    model.cfg_seen_data = ring_out_data;
+  end
+
+  always @(posedge cfg_clk) begin
+    model.cfg_in_rst_n = cfg_rst_n;
+    model.cfg_in_valid = ring_in_valid;
+    model.cfg_in_data = ring_in_data;
+    model.ring_edge($realtime);
+  end
+
+  // Throughput and pin-to-pin latency from what the DUT returned
+  task automatic measure();
+    bit in_window;
+    if (model.core_in_reset) begin
+      for (int l = 0; l < 16; l++) begin
+        enq_accept_cycle[l].delete();
+        deq_accept_cycle[l].delete();
+      end
+      return;
+    end
+    in_window = tb_cycle >= window_start && tb_cycle < window_end;
+    for (int l = 0; l < 16; l++) begin
+      if (model.seen_ing_valid[l] && enq_accept_cycle[l].size() > 0) begin
+        longint accepted;
+        accepted = enq_accept_cycle[l].pop_front();
+        if (tb_cycle - accepted > worst_enq_latency)
+          worst_enq_latency = int'(tb_cycle - accepted);
+        if (in_window && !model.seen_ing_drop[l])
+          window_enq++;
+      end
+      if (model.seen_deq_valid[l] && deq_accept_cycle[l].size() > 0) begin
+        longint accepted;
+        accepted = deq_accept_cycle[l].pop_front();
+        if (tb_cycle - accepted > worst_deq_latency)
+          worst_deq_latency = int'(tb_cycle - accepted);
+        if (in_window && !model.seen_deq_empty[l])
+          window_deq++;
+      end
+      if (model.accepted_ing[l])
+        enq_accept_cycle[l].push_back(tb_cycle);
+      if (model.accepted_deq[l])
+        deq_accept_cycle[l].push_back(tb_cycle);
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_ns;
+    limit_ns = 200000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    $display("BENCH FAIL test %s watchdog at %0t", test_name, $realtime);
+    $finish;
+  end
+
+  // Stimulus helpers
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_next() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic int queue_of(int slice, int parity, int index);
+    return slice * 64 + index * 2 + parity;
+  endfunction
+
+  function automatic bit offer_enq(int lane, int queue);
+    if (ing_valid[lane])
+      return 0;
+    ing_valid[lane] = 1;
+    ing_queue[9 * lane +: 9] = queue;
+    return 1;
+  endfunction
+
+  function automatic bit offer_deq(int slot, int index);
+    if (deq_valid[slot])
+      return 0;
+    deq_valid[slot] = 1;
+    deq_queue[5 * slot +: 5] = index;
+    return 1;
+  endfunction
+
+  // Requests stay on the pins until the DUT takes them
+  task automatic next_cycle();
+    @(negedge clk);
+    for (int l = 0; l < 16; l++) begin
+      if (model.accepted_ing[l]) begin
+        ing_valid[l] = 0;
+        ing_queue[9 * l +: 9] = 0;
+      end
+      if (model.accepted_deq[l]) begin
+        deq_valid[l] = 0;
+        deq_queue[5 * l +: 5] = 0;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    for (int i = 0; i < count; i++)
+      next_cycle();
+  endtask
+
+  // Wait until every request has been taken and answered
+  task automatic drain();
+    int quiet;
+    quiet = 0;
+    while (quiet < 16) begin
+      next_cycle();
+      if (ing_valid == 0 && deq_valid == 0)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(cycles);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_core_ready();
+    while (!model.out_req_ready[0] || !model.out_deq_ready[0])
+      next_cycle();
+  endtask
+
+  // Ring master
+
+  function automatic bit [29:0] frame_of(bit write, int node, int register, bit [15:0] data);
+    return {write, 4'(node), 7'(register), data, 2'b00};
+  endfunction
+
+  // Called at a falling edge of cfg_clk; returns at one
+  task automatic ring_send(bit [29:0] frame, output int id);
+    ring_in_valid = 1;
+    ring_in_data = frame;
+    do
+      @(negedge cfg_clk);
+    while (!model.ring_accepted);
+    id = model.ring_last_id;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+  endtask
+
+  task automatic ring_wait(int id, output int state);
+    state = model.frame_state[id];
+    while (state == FRAME_IN_RING || state == FRAME_TAKEN) begin
+      @(negedge cfg_clk);
+      state = model.frame_state[id];
+    end
+  endtask
+
+  // Frames to distinct nodes go back to back; retried ones are sent again
+  task automatic ring_batch(bit [29:0] frames [$]);
+    int ids [$];
+    int state;
+    while (frames.size() > 0) begin
+      bit [29:0] again [$];
+      ids.delete();
+      @(negedge cfg_clk);
+      foreach (frames[i]) begin
+        int id;
+        ring_send(frames[i], id);
+        ids.push_back(id);
+      end
+      foreach (ids[i]) begin
+        ring_wait(ids[i], state);
+        if (state == FRAME_RETRIED || state == FRAME_LOST)
+          again.push_back(frames[i]);
+      end
+      frames = again;
+    end
+  endtask
+
+  task automatic ring_access(bit write, int node, int register, bit [15:0] data, output bit [15:0] answer);
+    int id;
+    int state;
+    state = FRAME_RETRIED;
+    while (state == FRAME_RETRIED || state == FRAME_LOST) begin
+      @(negedge cfg_clk);
+      ring_send(frame_of(write, node, register, data), id);
+      ring_wait(id, state);
+    end
+    answer = model.frame_answer[id][17:2];
+  endtask
+
+  task automatic ring_write_all(int register, bit [15:0] base);
+    bit [29:0] frames [$];
+    for (int n = 1; n <= 8; n++)
+      frames.push_back(frame_of(1, n, register, base + 16'(n * 'h1111)));
+    ring_batch(frames);
+  endtask
+
+  task automatic ring_read_all(int register);
+    bit [29:0] frames [$];
+    for (int n = 0; n <= 8; n++)
+      frames.push_back(frame_of(0, n, register, 0));
+    ring_batch(frames);
+  endtask
+
+  task automatic ring_read_codes();
+    for (int r = 0; r < 5; r++)
+      ring_read_all(r);
+  endtask
+
+  // Reset both domains, then learn PAGES from the top node
+  task automatic start_up();
+    bit [15:0] value;
+    #60;
+    @(negedge clk);
+    rst_n = 1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    while (!model.out_ring_ready)
+      @(negedge cfg_clk);
+    ring_access(0, 0, 1, 0, value);
+    if (value < 1536 || value > 2560)
+      model.fail($sformatf("pages register reads %0d, outside 1536 to 2560", value));
+    wait_core_ready();
+  endtask
+
+  task automatic require(bit condition, string what);
+    if (!condition)
+      model.fail($sformatf("test %s did not reach its case: %s", test_name, what));
+  endtask
+
+  task automatic finish_test();
+    drain();
+    wait_cycles(20);
+    repeat (30) @(negedge cfg_clk);
+    model.final_checks();
+    @(negedge clk);
+    @(negedge clk);
+    if (model.errors == 0) begin
+      $display("admitted %0d, dropped %0d/%0d/%0d (threshold/ring/page), dequeued %0d, empty %0d, ring answers %0d, retries %0d",
+               model.count_admitted, model.count_drop_threshold, model.count_drop_ring, model.count_drop_page,
+               model.count_dequeued, model.count_empty, model.count_answer, model.count_retry);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Random traffic, used as a background by several tests
+  bit traffic_on;
+  int traffic_enq_percent;
+  int traffic_deq_percent;
+  int traffic_spread;
+
+  task automatic random_cycle();
+    for (int l = 0; l < 16; l++) begin
+      if (!ing_valid[l] && chance(traffic_enq_percent)) begin
+        int slice;
+        int parity;
+        slice = (l / 2 + random_below(traffic_spread)) % 8;
+        parity = random_below(2);
+        void'(offer_enq(l, queue_of(slice, parity, random_below(32))));
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      if (!deq_valid[k] && chance(traffic_deq_percent)) begin
+        int index;
+        index = random_below(32);
+        for (int tries = 0; tries < 4; tries++) begin
+          if (model.cells[queue_of(k / 2, k % 2, index)] > 0)
+            break;
+          index = random_below(32);
+        end
+        void'(offer_deq(k, index));
+      end
+    end
+  endtask
+
+  task automatic background_traffic();
+    while (traffic_on) begin
+      next_cycle();
+      if (traffic_on)
+        random_cycle();
+    end
+  endtask
+
+  // Scripted operations at given cycles, for exact same-cycle cases
+  typedef struct {
+    int at;
+    bit dequeue;
+    int port;
+    int target;
+  } script_step;
+  script_step script [$];
+
+  function automatic void script_enq(int at, int lane, int queue);
+    script_step step;
+    step.at = at;
+    step.dequeue = 0;
+    step.port = lane;
+    step.target = queue;
+    script.push_back(step);
+  endfunction
+
+  function automatic void script_deq(int at, int queue);
+    script_step step;
+    step.at = at;
+    step.dequeue = 1;
+    step.port = 2 * (queue / 64) + queue % 2;
+    step.target = (queue / 2) % 32;
+    script.push_back(step);
+  endfunction
+
+  task automatic script_run();
+    int last;
+    last = 0;
+    foreach (script[i])
+      if (script[i].at > last)
+        last = script[i].at;
+    for (int n = 0; n <= last; n++) begin
+      next_cycle();
+      foreach (script[i]) begin
+        if (script[i].at == n) begin
+          bit taken;
+          if (script[i].dequeue)
+            taken = offer_deq(script[i].port, script[i].target);
+          else
+            taken = offer_enq(script[i].port, script[i].target);
+          if (!taken)
+            model.fail($sformatf("test %s: script step at %0d found its lane busy", test_name, n));
+        end
+      end
+    end
+    script.delete();
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    int lag;
+    int cycles;
+    lag = 40;
+    cycles = 3000;
+    start_up();
+    next_cycle();
+    window_start = tb_cycle + 500;
+    window_end = window_start + 2000;
+    for (int n = 0; n < cycles; n++) begin
+      for (int l = 0; l < 16; l++)
+        void'(offer_enq(l, queue_of(l / 2, l % 2, (n + 3 * l) % 32)));
+      if (n >= lag) begin
+        for (int k = 0; k < 16; k++)
+          void'(offer_deq(k, (n - lag + 3 * k) % 32));
+      end
+      next_cycle();
+    end
+    drain();
+    $display("FIGURE enq_cells_per_kcycle %0d", window_enq * 1000 / 2000);
+    $display("FIGURE deq_cells_per_kcycle %0d", window_deq * 1000 / 2000);
+    $display("FIGURE enq_latency_cycles %0d", worst_enq_latency);
+    $display("FIGURE deq_latency_cycles %0d", worst_deq_latency);
+    require(model.count_drop_threshold + model.count_drop_ring + model.count_drop_page == 0, "no drops");
+    require(model.count_empty == 0, "no empty dequeues");
+    require(model.count_grant_wait == 0, "no stalls");
+    finish_test();
+  endtask
+
+  task automatic test_contention();
+    start_up();
+
+    // every lane on one slot
+    for (int n = 0; n < 300; n++) begin
+      next_cycle();
+      for (int l = 0; l < 16; l++)
+        void'(offer_enq(l, queue_of(0, 0, random_below(32))));
+      void'(offer_deq(0, random_below(32)));
+    end
+
+    // four lanes per slot
+    for (int n = 0; n < 300; n++) begin
+      next_cycle();
+      for (int l = 0; l < 16; l++) begin
+        int slot;
+        slot = ((l / 4) * 5) % 16;
+        if (chance(80))
+          void'(offer_enq(l, queue_of(slot / 2, slot % 2, random_below(8))));
+      end
+      for (int k = 0; k < 16; k++)
+        void'(offer_deq(k, random_below(8)));
+    end
+
+    // bursts onto three slots
+    for (int n = 0; n < 600; n++) begin
+      int slots [3];
+      next_cycle();
+      slots = '{3, 4, 9};
+      for (int l = 0; l < 16; l++) begin
+        if (chance((n / 50) % 2 == 0 ? 90 : 30)) begin
+          int slot;
+          slot = slots[random_below(3)];
+          void'(offer_enq(l, queue_of(slot / 2, slot % 2, random_below(4))));
+        end
+      end
+      for (int k = 0; k < 16; k++)
+        if (chance(70))
+          void'(offer_deq(k, random_below(4)));
+    end
+
+    require(model.count_lane_full > 0, "a full lane buffer");
+    require(model.count_grant_wait > 0, "a lane waiting for its slot");
+    finish_test();
+  endtask
+
+  task automatic fill_pass(int max_cycles, bit skip_full);
+    int cursor [16];
+    for (int l = 0; l < 16; l++)
+      cursor[l] = l;
+    for (int n = 0; n < max_cycles; n++) begin
+      next_cycle();
+      for (int l = 0; l < 16; l++) begin
+        int q;
+        q = queue_of(l / 2, l % 2, cursor[l] % 32);
+        if (skip_full) begin
+          for (int tries = 0; tries < 32; tries++) begin
+            if (model.held[q] < 32 || model.tail_offset[q] != 15)
+              break;
+            cursor[l]++;
+            q = queue_of(l / 2, l % 2, cursor[l] % 32);
+          end
+        end
+        if (offer_enq(l, q))
+          cursor[l]++;
+      end
+    end
+  endtask
+
+  task automatic test_full();
+    bit [15:0] value;
+    bit [29:0] frames [$];
+    int count_then;
+    int a_queue;
+    int b_queue;
+    start_up();
+
+    // Code 15 everywhere, code 0 for class 0 of slice 7. The writes overlap
+    // the start of the fill, where the total is far above any threshold.
+    fork
+      begin
+        for (int r = 0; r < 4; r++) begin
+          frames.delete();
+          for (int n = 1; n <= 8; n++)
+            frames.push_back(frame_of(1, n, r, (n == 8 && r == 0) ? 16'hfff0 : 16'hffff));
+          ring_batch(frames);
+        end
+      end
+      fill_pass(512 * 32 + 64, 0);
+    join
+    drain();
+    require(model.count_drop_threshold > 0, "code 0 drops");
+    require(model.count_drop_ring > 0, "full rings");
+    if (model.pages <= 2048)
+      require(model.free_count[0] == 0, "slice 0 out of pages");
+    ring_read_all(4);
+    ring_read_all(0);
+
+    // one free page elsewhere, so the threshold lets slice 0 through
+    for (int i = 0; i < 16; i++) begin
+      next_cycle();
+      void'(offer_deq(15, 31));
+    end
+    drain();
+
+    // even lane takes the last page, odd lane is dropped for want of one
+    a_queue = queue_of(0, 0, 0);
+    b_queue = queue_of(0, 1, 0);
+    for (int i = 0; i < 16; i++) begin
+      script_deq(i, a_queue);
+      script_deq(i + 1, b_queue);
+    end
+    script_enq(15, 0, a_queue);
+    script_enq(15, 1, b_queue);
+    script_enq(16, 1, b_queue);
+    script_enq(17, 1, b_queue);
+    count_then = model.count_drop_page_odd;
+    script_run();
+    drain();
+    if (model.pages <= 2048)
+      require(model.count_drop_page_odd > count_then, "odd lane dropped with one page left");
+
+    // several pages freed, then granted lowest first
+    for (int i = 0; i < 16; i++) begin
+      for (int s = 0; s < 8; s++) begin
+        script_deq(i, queue_of(s, 0, 20 + s / 2));
+        script_deq(i, queue_of(s, 1, 20 + s / 2));
+      end
+    end
+    for (int i = 0; i < 24; i++) begin
+      for (int l = 0; l < 16; l++)
+        script_enq(20 + i, l, queue_of(l / 2, l % 2, 20 + l / 4));
+    end
+    script_run();
+    drain();
+
+    // top everything up so that the total reaches zero
+    frames.delete();
+    frames.push_back(frame_of(1, 8, 0, 16'hffff));
+    ring_batch(frames);
+    fill_pass(1200, 1);
+    drain();
+    ring_read_all(0);
+
+    // The total goes from 0 to 1 when one page is freed, and admission must
+    // see it exactly five cycles after the bitmap change
+    if (model.current_total == 0) begin
+      count_then = model.count_admitted;
+      for (int i = 0; i < 16; i++)
+        script_deq(i, queue_of(2, 0, 9));
+      for (int i = 10; i < 40; i++)
+        script_enq(i, 4, queue_of(2, 0, 9));
+      script_run();
+      drain();
+      require(model.count_admitted > count_then, "admission after the total left zero");
+    end
+    else if (model.pages <= 2048)
+      require(0, "free total of zero");
+    else
+      $display("note: PAGES %0d leaves free pages when every ring is full; the zero-total case was not run", model.pages);
+    finish_test();
+  endtask
+
+  task automatic test_core_reset();
+    int id;
+    start_up();
+    for (int r = 0; r < 4; r++)
+      ring_write_all(r, 16'h4321 + 16'(r));
+    traffic_on = 1;
+    traffic_enq_percent = 60;
+    traffic_deq_percent = 60;
+    traffic_spread = 8;
+    fork
+      background_traffic();
+      begin
+        ring_read_codes();
+        wait_cycles(200);
+
+        // a read taken just before the reset is carried out after it
+        @(negedge cfg_clk);
+        ring_send(frame_of(0, 3, 1, 0), id);
+        repeat (2) @(negedge cfg_clk);
+        traffic_on = 0;
+      end
+    join
+    rst_n = 0;
+
+    // frames to every node while the core is in reset; every lane holds a
+    // request into the first cycle after it
+    fork
+      begin
+        wait_cycles(240);
+        for (int l = 0; l < 16; l++) begin
+          void'(offer_enq(l, queue_of(l / 2, l % 2, 0)));
+          void'(offer_deq(l, 0));
+        end
+        rst_n = 1;
+        wait_core_ready();
+        require(ing_valid == 16'hffff && deq_valid == 16'hffff, "requests waiting at the end of reset");
+        next_cycle();
+        require(ing_valid == 0 && deq_valid == 0, "requests taken in the first ready cycle");
+      end
+      begin
+        repeat (6) @(negedge cfg_clk);
+        ring_read_all(1);
+      end
+    join
+
+    // every queue again after the reset
+    for (int i = 1; i < 32; i++) begin
+      for (int l = 0; l < 16; l++)
+        void'(offer_enq(l, queue_of(l / 2, l % 2, i)));
+      next_cycle();
+    end
+    wait_cycles(4);
+    for (int i = 0; i < 64; i++) begin
+      for (int k = 0; k < 16; k++)
+        void'(offer_deq(k, i % 32));
+      next_cycle();
+    end
+    drain();
+    ring_read_codes();
+    require(model.count_first_enqueue >= 512, "first enqueue of every queue after reset");
+    require(model.count_retry > 0, "retry during core reset");
+    finish_test();
+  endtask
+
+  task automatic test_ring_reset();
+    int id;
+    int state;
+    start_up();
+    for (int r = 0; r < 4; r++)
+      ring_write_all(r, 16'h1357 + 16'(r));
+    traffic_on = 1;
+    traffic_enq_percent = 70;
+    traffic_deq_percent = 70;
+    traffic_spread = 8;
+    fork
+      background_traffic();
+      begin
+        ring_read_codes();
+
+        // frames in flight when the ring reset arrives
+        @(negedge cfg_clk);
+        for (int n = 0; n <= 8; n++)
+          ring_send(frame_of(0, n, n == 0 ? 1 : 2, 0), id);
+        ring_send(frame_of(1, 6, 2, 16'h2468), id);
+        ring_send(frame_of(0, 12, 5, 16'h0bad), id);
+        cfg_rst_n = 0;
+
+        // a frame offered across the reset is taken at the first ready edge
+        while (model.out_ring_ready)
+          @(negedge cfg_clk);
+        ring_in_valid = 1;
+        ring_in_data = frame_of(0, 2, 3, 0);
+        repeat (8) @(negedge cfg_clk);
+        cfg_rst_n = 1;
+        do
+          @(negedge cfg_clk);
+        while (!model.ring_accepted);
+        id = model.ring_last_id;
+        ring_in_valid = 0;
+        ring_in_data = 0;
+        ring_wait(id, state);
+        require(state == FRAME_ANSWERED, "frame offered across the reset answered");
+        ring_read_codes();
+        ring_read_all(7);
+        traffic_on = 0;
+      end
+    join
+    require(model.count_lost > 0, "frames lost in the ring reset");
+    finish_test();
+  endtask
+
+  task automatic test_registers();
+    bit [15:0] value;
+    bit [29:0] frames [$];
+    int id;
+    int state;
+    start_up();
+    traffic_on = 1;
+    traffic_enq_percent = 30;
+    traffic_deq_percent = 25;
+    traffic_spread = 8;
+    fork
+      background_traffic();
+      begin
+        // reset values, then every register written and read back
+        for (int r = 0; r < 7; r++)
+          ring_read_all(r);
+        ring_read_all(127);
+        for (int r = 0; r < 7; r++) begin
+          frames.delete();
+          for (int n = 0; n <= 8; n++)
+            frames.push_back(frame_of(1, n, r, 16'h5a00 + 16'(n * 16 + r)));
+          ring_batch(frames);
+        end
+        frames.delete();
+        for (int n = 0; n <= 8; n++)
+          frames.push_back(frame_of(1, n, 100 + n, 16'hffff));
+        ring_batch(frames);
+        for (int r = 0; r < 7; r++)
+          ring_read_all(r);
+        ring_read_all(100);
+
+        // node numbers past the last slice, and frames already answered
+        frames.delete();
+        for (int n = 9; n < 16; n++) begin
+          frames.push_back(frame_of(0, n, 0, 16'(n)));
+          frames.push_back(frame_of(1, n, 1, 16'(n)));
+        end
+        frames.push_back(frame_of(0, 2, 0, 0) | 30'd2);
+        frames.push_back(frame_of(1, 3, 0, 16'h1111) | 30'd1);
+        frames.push_back(frame_of(0, 0, 1, 0) | 30'd3);
+        ring_batch(frames);
+
+        // two frames to one node back to back: the second must be retried
+        for (int n = 0; n <= 8; n++) begin
+          @(negedge cfg_clk);
+          ring_send(frame_of(0, n, 0, 0), id);
+          ring_send(frame_of(1, n, 1, 16'h7777), id);
+          ring_wait(id, state);
+          require(state == FRAME_RETRIED, "retry of a second frame to a busy node");
+          repeat (40) @(negedge cfg_clk);
+        end
+
+        // a full ring: answers wait for a gap
+        @(negedge cfg_clk);
+        for (int i = 0; i < 40; i++)
+          ring_send(frame_of(0, i % 13, i % 6, 0), id);
+        repeat (60) @(negedge cfg_clk);
+        for (int r = 0; r < 5; r++)
+          ring_read_all(r);
+        traffic_on = 0;
+      end
+    join
+    drain();
+    ring_read_all(0);
+    ring_read_all(4);
+    finish_test();
+  endtask
+
+  task automatic test_first_use();
+    start_up();
+
+    // same cycle on a never-used queue: empty, then the cell at slot 0
+    script_enq(0, 6, queue_of(3, 0, 7));
+    script_deq(2, queue_of(3, 0, 7));
+    script_enq(0, 7, queue_of(3, 1, 7));
+    script_deq(3, queue_of(3, 1, 7));
+    script_run();
+    drain();
+
+    // every queue: dequeue while empty, one cell in, out, and empty again
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 32; i++) begin
+        for (int k = 0; k < 16; k++)
+          void'(offer_deq(k, i));
+        next_cycle();
+      end
+      for (int i = 0; i < 32; i++) begin
+        for (int l = 0; l < 16; l++)
+          void'(offer_enq(l, queue_of(l / 2, l % 2, (i + l) % 32)));
+        next_cycle();
+      end
+      wait_cycles(8);
+      for (int i = 0; i < 64; i++) begin
+        for (int k = 0; k < 16; k++)
+          void'(offer_deq(k, i % 32));
+        next_cycle();
+      end
+      for (int i = 0; i < 32; i++) begin
+        for (int l = 0; l < 16; l++)
+          void'(offer_enq(l, queue_of(l / 2, l % 2, i)));
+        next_cycle();
+      end
+      drain();
+      require(model.count_first_dequeue >= 512 * (pass + 1), "first dequeue of every queue");
+      if (pass == 0) begin
+        core_reset(12);
+        wait_core_ready();
+      end
+    end
+    require(model.count_same_cycle_empty > 0, "same-cycle enqueue and empty dequeue");
+    finish_test();
+  endtask
+
+  task automatic test_short_queue();
+    start_up();
+
+    // every slot keeps one queue at 1 to 3 cells for 44 pages
+    for (int n = 0; n < 700; n++) begin
+      next_cycle();
+      for (int l = 0; l < 16; l++) begin
+        int lag;
+        lag = 3 + l % 3;
+        void'(offer_enq(l, queue_of(l / 2, l % 2, (l * 5) % 32)));
+        if (n >= lag)
+          void'(offer_deq(l, (l * 5) % 32));
+      end
+    end
+    drain();
+
+    // irregular arrivals, each cell leaving 3 to 6 cycles later
+    begin
+      int leave_at [16][$];
+      for (int n = 0; n < 900; n++) begin
+        next_cycle();
+        for (int l = 0; l < 16; l++) begin
+          int index;
+          index = (l * 5 + 1) % 32;
+          if (chance(60) && offer_enq(l, queue_of(l / 2, l % 2, index)))
+            leave_at[l].push_back(n + 3 + random_below(4));
+          if (leave_at[l].size() > 0 && leave_at[l][0] <= n) begin
+            if (offer_deq(l, index))
+              void'(leave_at[l].pop_front());
+          end
+        end
+      end
+    end
+    drain();
+    require(model.count_ring_wrap > 0, "a ring wrapping to slot 0");
+    finish_test();
+  endtask
+
+  task automatic test_back_to_back();
+    start_up();
+
+    // 40 cells in consecutive cycles, then 40 dequeues in consecutive cycles
+    for (int start = 0; start < 3; start++) begin
+      for (int n = 0; n < 40; n++) begin
+        for (int l = 0; l < 16; l++)
+          void'(offer_enq(l, queue_of(l / 2, l % 2, start)));
+        next_cycle();
+      end
+      wait_cycles(6);
+      for (int n = 0; n < 40 + 13 * start; n++) begin
+        for (int k = 0; k < 16; k++)
+          void'(offer_deq(k, start));
+        next_cycle();
+      end
+      drain();
+    end
+
+    // enqueue and dequeue streams on one queue together
+    for (int n = 0; n < 200; n++) begin
+      for (int l = 0; l < 16; l++)
+        void'(offer_enq(l, queue_of(l / 2, l % 2, 9)));
+      if (n >= 5 + n % 3) begin
+        for (int k = 0; k < 16; k++)
+          void'(offer_deq(k, 9));
+      end
+      next_cycle();
+    end
+    drain();
+
+    // two lanes take turns on one queue
+    for (int n = 0; n < 200; n++) begin
+      for (int l = 0; l < 16; l++) begin
+        int slot;
+        slot = l % 8 * 2 + (l / 8);
+        void'(offer_enq(l, queue_of(slot / 2, slot % 2, 12)));
+      end
+      if (n > 20) begin
+        for (int k = 0; k < 16; k++)
+          void'(offer_deq(k, 12));
+      end
+      next_cycle();
+    end
+    drain();
+    finish_test();
+  endtask
+
+  task automatic test_same_cycle();
+    int offsets [2];
+    offsets = '{5, 15};
+    start_up();
+
+    // A queue with one cell at offset 5 or 15 (or none), then an enqueue
+    // whose E1 lands from two cycles before to two cycles after the D1 of
+    // a dequeue. Each case has its own slot.
+    for (int round = 0; round < 2; round++) begin
+      for (int o = 0; o < 2; o++) begin
+        for (int delta = -2; delta <= 2; delta++) begin
+          int slot;
+          int lane;
+          int q;
+          int keep;
+          slot = o * 8 + delta + 2 + (round == 1 ? 5 : 0);
+          slot = slot % 16;
+          lane = slot;
+          q = queue_of(slot / 2, slot % 2, 3 + round + 4 * o);
+          keep = round;
+          for (int i = 0; i <= offsets[o]; i++)
+            script_enq(i, lane, q);
+          for (int i = 0; i < offsets[o] + keep; i++)
+            script_deq(30 + i, q);
+          script_enq(60, lane, q);
+          script_deq(62 + delta, q);
+          script_deq(70, q);
+          script_deq(71, q);
+        end
+      end
+      script_run();
+      drain();
+    end
+    require(model.count_same_cycle_mid > 0, "same-cycle pair at offset 5");
+    require(model.count_same_cycle_last > 0, "same-cycle pair at offset 15");
+    require(model.count_same_cycle_empty > 0, "same-cycle pair on an empty queue");
+    finish_test();
+  endtask
+
+  task automatic test_random();
+    bit [15:0] value;
+    int cycles;
+    cycles = 3000;
+    start_up();
+    fork
+      begin
+        for (int n = 0; n < cycles; n++) begin
+          next_cycle();
+          if (n % 250 == 0) begin
+            traffic_enq_percent = 20 + random_below(81);
+            traffic_deq_percent = 20 + random_below(81);
+            traffic_spread = 1 + random_below(8);
+          end
+          if (seed % 2 == 0 && n % 1000 == 700) begin
+            rst_n = 0;
+            wait_cycles(8 + random_below(40));
+            rst_n = 1;
+          end
+          random_cycle();
+        end
+      end
+      begin
+        while (tb_cycle < cycles) begin
+          int node;
+          int register;
+          node = random_below(10);
+          register = random_below(6);
+          if (seed % 2 == 0 && random_below(40) == 0) begin
+            @(negedge cfg_clk);
+            cfg_rst_n = 0;
+            repeat (4 + random_below(6)) @(negedge cfg_clk);
+            cfg_rst_n = 1;
+          end
+          ring_access(chance(30), node, register, 16'(random_next()), value);
+          repeat (random_below(20)) @(negedge cfg_clk);
+        end
+      end
+    join
+    finish_test();
+  endtask
+
+  // Run selection
+  initial begin
+    #1;
+    case (test_name)
+      "workload": test_workload();
+      "contention": test_contention();
+      "full": test_full();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      "first_use": test_first_use();
+      "short_queue": test_short_queue();
+      "back_to_back": test_back_to_back();
+      "same_cycle": test_same_cycle();
+      "random": test_random();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
