@@ -22,7 +22,7 @@ module qm_admission #(
   output wire        odd_request
 );
 
-  localparam [14:0] TOTAL_RESET = 8 * PAGES;
+  localparam [14:0] TOTAL_RESET = {PAGES[11:0], 3'd0};
 
   // Free total input register
   reg [14:0] total;

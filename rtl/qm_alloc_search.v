@@ -1,76 +1,70 @@
-// Two lowest free pages of the bitmap, from the registered word summaries
+// First and second word with a free page, as one-hot vectors
 module qm_alloc_search #(
   parameter WORDS = 64
 ) (
-  input  wire [WORDS-1:0]   word_any,
-  input  wire [WORDS-1:0]   word_two,
-  input  wire [WORDS*5-1:0] word_lowest,
-  input  wire [WORDS*5-1:0] word_second,
-  output wire               found_a,
-  output wire [11:0]        page_a,
-  output wire               found_b,
-  output wire [11:0]        page_b
+  input  wire [WORDS-1:0] word_any,
+  output wire [WORDS-1:0] is_first,
+  output wire [WORDS-1:0] is_second,
+  output wire             found_one,
+  output wire             found_two
 );
 
-  localparam LEAVES = 128;
+  // Words are searched in groups of eight, with a prefix over the
+  // groups, so that the depth grows with the log of the word count.
+  localparam GROUPS = (WORDS + 7) / 8;
 
-  genvar level;
-  genvar node;
+  wire [GROUPS*8-1:0] flags;
 
-  generate
-    for (level = 0; level <= 7; level = level + 1) begin : tree
-      localparam NODES = LEAVES >> level;
-      localparam WIDTH = 5 + level;
+  assign flags = {{(GROUPS*8 - WORDS){1'b0}}, word_any};
 
-      wire [NODES-1:0]       node_any;
-      wire [NODES-1:0]       node_two;
-      wire [NODES*WIDTH-1:0] node_lowest;
-      wire [NODES*WIDTH-1:0] node_second;
+  reg [GROUPS-1:0]   group_any;
+  reg [GROUPS-1:0]   group_two;
+  reg [GROUPS-1:0]   groups_below_one;
+  reg [GROUPS-1:0]   groups_below_two;
+  reg [GROUPS*8-1:0] inner_below_one;
+  reg [GROUPS*8-1:0] inner_below_two;
+  reg [GROUPS*8-1:0] first_flags;
+  reg [GROUPS*8-1:0] second_flags;
+  reg                total_one;
+  reg                total_two;
+  integer            group;
+  integer            slot;
 
-      for (node = 0; node < NODES; node = node + 1) begin : pair
-        if (level == 0) begin : leaf
-          if (node < WORDS) begin : used
-            assign node_any[node] = word_any[node];
-            assign node_two[node] = word_two[node];
-            assign node_lowest[node*5 +: 5] = word_lowest[node*5 +: 5];
-            assign node_second[node*5 +: 5] = word_second[node*5 +: 5];
-          end else begin : pad
-            assign node_any[node] = 1'b0;
-            assign node_two[node] = 1'b0;
-            assign node_lowest[node*5 +: 5] = 5'd0;
-            assign node_second[node*5 +: 5] = 5'd0;
-          end
-        end else begin : inner
-          wire             left_any;
-          wire             right_any;
-          wire             left_two;
-          wire             right_two;
-          wire [WIDTH-1:0] left_lowest;
-          wire [WIDTH-1:0] right_lowest;
-          wire [WIDTH-1:0] left_second;
-          wire [WIDTH-1:0] right_second;
+  always @(*) begin
+    // Within each group
+    for (group = 0; group < GROUPS; group = group + 1) begin
+      inner_below_one[group*8] = 1'b0;
+      inner_below_two[group*8] = 1'b0;
+      for (slot = 1; slot < 8; slot = slot + 1) begin
+        inner_below_one[group*8+slot] = inner_below_one[group*8+slot-1] | flags[group*8+slot-1];
+        inner_below_two[group*8+slot] = inner_below_two[group*8+slot-1] | (inner_below_one[group*8+slot-1] & flags[group*8+slot-1]);
+      end
+      group_any[group] = inner_below_one[group*8+7] | flags[group*8+7];
+      group_two[group] = inner_below_two[group*8+7] | (inner_below_one[group*8+7] & flags[group*8+7]);
+    end
 
-          assign left_any = tree[level-1].node_any[2*node];
-          assign right_any = tree[level-1].node_any[2*node+1];
-          assign left_two = tree[level-1].node_two[2*node];
-          assign right_two = tree[level-1].node_two[2*node+1];
-          assign left_lowest = {1'b0, tree[level-1].node_lowest[(2*node)*(WIDTH-1) +: WIDTH-1]};
-          assign right_lowest = {1'b1, tree[level-1].node_lowest[(2*node+1)*(WIDTH-1) +: WIDTH-1]};
-          assign left_second = {1'b0, tree[level-1].node_second[(2*node)*(WIDTH-1) +: WIDTH-1]};
-          assign right_second = {1'b1, tree[level-1].node_second[(2*node+1)*(WIDTH-1) +: WIDTH-1]};
+    // Across groups
+    groups_below_one[0] = 1'b0;
+    groups_below_two[0] = 1'b0;
+    for (group = 1; group < GROUPS; group = group + 1) begin
+      groups_below_one[group] = groups_below_one[group-1] | group_any[group-1];
+      groups_below_two[group] = groups_below_two[group-1] | group_two[group-1] | (groups_below_one[group-1] & group_any[group-1]);
+    end
+    total_one = groups_below_one[GROUPS-1] | group_any[GROUPS-1];
+    total_two = groups_below_two[GROUPS-1] | group_two[GROUPS-1] | (groups_below_one[GROUPS-1] & group_any[GROUPS-1]);
 
-          assign node_any[node] = left_any | right_any;
-          assign node_two[node] = left_two | right_two | (left_any & right_any);
-          assign node_lowest[node*WIDTH +: WIDTH] = left_any ? left_lowest : right_lowest;
-          assign node_second[node*WIDTH +: WIDTH] = left_two ? left_second : (left_any ? right_lowest : right_second);
-        end
+    // One-hot picks
+    for (group = 0; group < GROUPS; group = group + 1) begin
+      for (slot = 0; slot < 8; slot = slot + 1) begin
+        first_flags[group*8+slot] = flags[group*8+slot] & ~groups_below_one[group] & ~inner_below_one[group*8+slot];
+        second_flags[group*8+slot] = flags[group*8+slot] & ~groups_below_two[group] & ~inner_below_two[group*8+slot] & (groups_below_one[group] ^ inner_below_one[group*8+slot]);
       end
     end
-  endgenerate
+  end
 
-  assign found_a = tree[7].node_any[0];
-  assign found_b = tree[7].node_two[0];
-  assign page_a = tree[7].node_lowest[11:0];
-  assign page_b = tree[7].node_second[11:0];
+  assign is_first = first_flags[WORDS-1:0];
+  assign is_second = second_flags[WORDS-1:0];
+  assign found_one = total_one;
+  assign found_two = total_two;
 
 endmodule
