@@ -2,10 +2,10 @@ Impatiens-QM specification
 ==========================
 
 Impatiens-QM is the queue manager of a 25.6 Tb/s switch's shared packet buffer.
-It keeps 512 egress queues (32 ports of 16 classes) as rings of 4 KB pages in a
-64 MB external buffer, hands a cell address to every admitted enqueue, and
-returns the address to read on every dequeue. A page holds 16 cells of 256
-bytes. The block is eight identical slices (``qm_slice``, one per group of four
+It keeps 512 egress queues (32 ports of 16 classes) as rings of 4 KB pages in
+an external buffer (48 MB at the chosen page count), hands a cell address to
+every admitted enqueue, and returns the address to read on every dequeue. A
+page holds 16 cells of 256 bytes. The block is eight identical slices (``qm_slice``, one per group of four
 egress ports) under a top level (``qm_top``), built in ASAP7 for 800 MHz. Ports
 and registers are tabled in the interface document; this page gives the rules
 behind them and the implementation plan.
@@ -14,9 +14,12 @@ Terms
 -----
 
 ``PAGES``
-  Pages per slice, a parameter of ``qm_slice`` and ``qm_top``. It is 2,048
-  until the first synthesis sets it within 1,536 to 2,560. Buffer capacity is
-  ``8 * PAGES * 16`` cells, and every address fits 19 bits.
+  Pages per slice, a parameter of ``qm_slice`` and ``qm_top`` with the same
+  default in both. The first synthesis set it to 1,536, the end of the
+  accepted range (1,536 to 2,560) nearest the 25,000-cell estimate, because
+  the bitmap and its word summaries cost about 290 cells per 32 pages (see
+  Sizes below). Buffer capacity is ``8 * PAGES`` pages of 4 KB, 48 MB at
+  1,536, and every address fits 19 bits.
 
 queue ``q``
   9 bits: slice ``q[8:6]``, port ``q[5:4]``, class ``q[3:0]``. A slice owns 64
@@ -275,6 +278,11 @@ request, waits until the acknowledge has fallen, and inserts the answer. Every
 crossing is a synchronizer or data qualified by one. The core's reset reaches
 the ring side through a synchronizer, and while it reads as asserted the node
 answers frames with ``retry``.
+
+A configuration write lands at one ``clk`` edge after the node takes the
+frame and before its answer leaves the node. An enqueue that reaches
+admission in that window may see either the old or the new class code, so
+the order is free there. A read returns the value at one such edge.
 
 Admission and the ring node of each slice sit side by side near the enqueue
 pipeline, with free placement room around them, for the reserved-minimum

@@ -1,0 +1,47 @@
+# Sign-off configuration of the slice, qm_slice
+include = "signoff/qm_slice.limits.toml"
+design = "designs/qm_slice.json"
+
+[files]
+synth = "build/qm_slice/1_synth.v"
+odb = "build/qm_slice/6_final.odb"
+gds = "build/qm_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qm_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qm_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+# Slice ports face registers in the top; the budgets leave the top's wiring
+# 40% of the period on either side.
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the chains after placement; the RTL declares the ports and ties the outputs low"

@@ -1,0 +1,44 @@
+# Sign-off configuration of the top level, qm_top, with eight hardened slices
+include = "signoff/qm_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/qm_top/1_synth.v"
+odb = "build/qm_top/6_final.odb"
+gds = "build/qm_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qm_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "qm_slice"
+lef = "build/qm_slice/views/qm_slice.lef"
+gds = "build/qm_slice/6_final.gds"
+lib = { slow = "build/qm_slice/views/qm_slice_slow.lib", fast = "build/qm_slice/views/qm_slice_fast.lib", typical = "build/qm_slice/views/qm_slice_typical.lib" }
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the top's own chains after placement; the RTL declares the ports and ties the top's outputs low"
