@@ -438,7 +438,9 @@ package qm_model;
       return (s * pages + page) * 16 + offset;
     endfunction
 
-    // Outputs of the cycle that ends at this edge
+    // Every core output is compared in every cycle from the first reset
+    // edge on. scan_out is left out because scan_en stays low and the chains
+    // carry no specified value in functional mode.
     function void compare_outputs();
       for (int l = 0; l < LANES; l++) begin
         int dut_addr;
@@ -509,7 +511,7 @@ package qm_model;
       int head_taken [int];
       t = int'(cycle % DEPTH);
 
-      // D1: head state, empty check, page read; frees land one cycle later
+      // D1: head state, empty check and page read
       for (int k = 0; k < SLOTS; k++) begin
         if (d1_valid[t][k]) begin
           int s;
@@ -889,8 +891,12 @@ package qm_model;
       count_answer++;
     endfunction
 
-    // Frame due at ring_out in the cycle ending now, if any; returns 1 when
-    // it holds the slot
+    // Frame due at ring_out in the cycle ending now. The handshake crosses
+    // clock domains, so a frame that meets a node near a core reset or a busy
+    // spell may be taken or retried. Only frames that cannot go either way are
+    // held to one outcome: retry inside a core reset or within three cycles of
+    // a take, and a take at an idle node out of reset. Returns 1 when the
+    // frame holds the slot.
     function bit check_due_frame();
       int i;
       bit [29:0] frame;
@@ -941,7 +947,7 @@ package qm_model;
       return 0;
     endfunction
 
-    // Everything at ring_out in the cycle ending now
+    // Answers may use any free slot, in any order between nodes
     function void check_ring_out();
       if (!check_due_frame()) begin
         if (cfg_seen_valid)

@@ -374,7 +374,7 @@ module qm_tb;
     return {write, 4'(node), 7'(register), data, 2'b00};
   endfunction
 
-  // Called at a falling edge of cfg_clk; returns at one
+  // Starts and returns at a falling edge of cfg_clk
   task automatic ring_send(bit [29:0] frame, output int id);
     ring_in_valid = 1;
     ring_in_data = frame;
@@ -394,7 +394,7 @@ module qm_tb;
     end
   endtask
 
-  // Frames to distinct nodes go back to back; retried ones are sent again
+  // Frames to distinct nodes go back to back, and retried ones are sent again
   task automatic ring_batch(bit [29:0] frames [$]);
     int ids [$];
     int state;
@@ -790,8 +790,8 @@ module qm_tb;
     join
     rst_n = 0;
 
-    // frames to every node while the core is in reset; every lane holds a
-    // request into the first cycle after it
+    // Frames go to every node while the core is in reset, and every lane
+    // holds a request into the first cycle after it
     fork
       begin
         wait_cycles(240);
