@@ -1,6 +1,6 @@
 // Enqueue admission for the even and odd lanes in E1
 module qm_admission #(
-  parameter PAGES = 2048
+  parameter PAGES = 1536
 ) (
   input  wire        clk,
   input  wire        rst_n,

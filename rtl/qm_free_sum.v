@@ -2,7 +2,7 @@
 // Each stage resets to the value that PAGES free pages per slice give, so the
 // total reads 8 * PAGES until the first real counts have passed the tree.
 module qm_free_sum #(
-  parameter PAGES = 2048
+  parameter PAGES = 1536
 ) (
   input  wire        clk,
   input  wire        rst_n,

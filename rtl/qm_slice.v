@@ -2,7 +2,7 @@
 // dequeue lanes (even and odd parity), the page allocator, admission and the
 // slice's node of the configuration ring.
 module qm_slice #(
-  parameter PAGES = 2048
+  parameter PAGES = 1536
 ) (
   input  wire        clk,
   input  wire        rst_n,

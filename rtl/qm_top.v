@@ -3,7 +3,7 @@
 // slice through boundary registers, and the free-page total is summed here
 // and broadcast back. The top also holds ring node 0 and the reset synchronizers.
 module qm_top #(
-  parameter PAGES = 2048
+  parameter PAGES = 1536
 ) (
   input  wire         clk,
   input  wire         rst_n,

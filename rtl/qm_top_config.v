@@ -1,6 +1,6 @@
 // Read-only registers of the top's ring node
 module qm_top_config #(
-  parameter PAGES = 2048
+  parameter PAGES = 1536
 ) (
   input  wire [6:0]  reg_addr,
   input  wire [14:0] free_total,
