@@ -1,12 +1,11 @@
-// Page allocator. The free bitmap is kept as 32-page words, each with a
-// registered summary of its lowest and second-lowest free page. A search over
-// the word flags picks the first two words with a free page, so the two lowest
-// free pages of the slice follow from registers alone, and the lane requests,
-// which arrive late, only decide whether those pages are cleared. Pages freed
-// by the dequeue lanes are set in the same update and can be granted from the
-// next cycle on.
+// Page allocator. The free bitmap is kept as 32-page words, and each word
+// finds its lowest and second-lowest free page from its bit register. A prefix
+// over the words' counts marks the words holding the two lowest free pages of
+// the slice, and each marked word clears its own pages, so the late lane
+// requests only gate a few clear lines. Pages freed by the dequeue lanes are
+// set in the same update and can be granted from the next cycle on.
 module qm_alloc #(
-  parameter PAGES = 2048
+  parameter PAGES = 1536
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -33,56 +32,58 @@ module qm_alloc #(
   wire [WORDS*5-1:0] word_lowest;
   wire [WORDS*5-1:0] word_second;
 
-  // First two words with a free page
+  // Words of the two lowest free pages
   wire [WORDS-1:0] is_first;
   wire [WORDS-1:0] is_second;
-  wire             two_words;
 
   qm_alloc_search #(
     .WORDS (WORDS)
   ) u_search (
     .word_any  (word_any),
+    .word_two  (word_two[WORDS-2:0]),
     .is_first  (is_first),
-    .is_second (is_second),
-    .found_one (first_found),
-    .found_two (two_words)
+    .is_second (is_second)
   );
 
-  // Summaries of those two words
-  reg [4:0] first_lowest;
-  reg [4:0] first_second;
-  reg       first_has_two;
-  reg [4:0] second_lowest;
-  reg [6:0] first_word;
-  reg [6:0] second_word;
+  // Free pages for admission
+  // These come from the free count, which always equals the bitmap's
+  // population count. The word flags would settle too late for admission.
+  assign first_found = free_count != 12'd0;
+  assign second_found = free_count > 12'd1;
+
+  // Two lowest free pages
+  // The pages go only to the E1 output registers and never back into the
+  // clears, which each word decodes from its own summary.
+  wire [WORDS-1:0] b_in_first;
+  wire [WORDS-1:0] b_word;
+
+  assign b_in_first = is_first & word_two;
+  assign b_word = b_in_first | is_second;
+
+  reg [4:0] a_offset;
+  reg [4:0] b_offset;
+  reg [6:0] a_word_index;
+  reg [6:0] b_word_index;
   integer   index;
 
   always @(*) begin
-    first_lowest = 5'd0;
-    first_second = 5'd0;
-    first_has_two = 1'b0;
-    second_lowest = 5'd0;
-    first_word = 7'd0;
-    second_word = 7'd0;
+    a_offset = 5'd0;
+    b_offset = 5'd0;
+    a_word_index = 7'd0;
+    b_word_index = 7'd0;
     for (index = 0; index < WORDS; index = index + 1) begin
-      first_lowest = first_lowest | ({5{is_first[index]}} & word_lowest[index*5 +: 5]);
-      first_second = first_second | ({5{is_first[index]}} & word_second[index*5 +: 5]);
-      first_has_two = first_has_two | (is_first[index] & word_two[index]);
-      second_lowest = second_lowest | ({5{is_second[index]}} & word_lowest[index*5 +: 5]);
-      first_word = first_word | ({7{is_first[index]}} & index[6:0]);
-      second_word = second_word | ({7{is_second[index]}} & index[6:0]);
+      a_offset = a_offset | ({5{is_first[index]}} & word_lowest[index*5 +: 5]);
+      b_offset = b_offset | ({5{b_in_first[index]}} & word_second[index*5 +: 5]) | ({5{is_second[index]}} & word_lowest[index*5 +: 5]);
+      a_word_index = a_word_index | ({7{is_first[index]}} & index[6:0]);
+      b_word_index = b_word_index | ({7{b_word[index]}} & index[6:0]);
     end
   end
 
-  // Two lowest free pages
-  wire [4:0]  b_offset;
   wire [11:0] page_a;
   wire [11:0] page_b;
 
-  assign b_offset = first_has_two ? first_second : second_lowest;
-  assign page_a = {first_word, first_lowest};
-  assign page_b = {first_has_two ? first_word : second_word, b_offset};
-  assign second_found = first_has_two | two_words;
+  assign page_a = {a_word_index, a_offset};
+  assign page_b = {b_word_index, b_offset};
 
   assign grant_even_page = page_a;
   assign grant_odd_page = request_even ? page_b : page_a;
@@ -90,15 +91,13 @@ module qm_alloc #(
   // Clear lines
   wire             take_a;
   wire             take_b;
-  wire [WORDS-1:0] b_word;
-  wire [31:0]      a_bits;
-  wire [31:0]      b_bits;
+  wire [WORDS-1:0] clear_lowest;
+  wire [WORDS-1:0] clear_second;
 
   assign take_a = request_even | request_odd;
   assign take_b = request_even & request_odd;
-  assign b_word = first_has_two ? is_first : is_second;
-  assign a_bits = 32'd1 << first_lowest;
-  assign b_bits = 32'd1 << b_offset;
+  assign clear_lowest = ({WORDS{take_a}} & is_first) | ({WORDS{take_b}} & is_second);
+  assign clear_second = {WORDS{take_b}} & b_in_first;
 
   // Set lines
   // The word index is split 4 + 3 so that the late free strobes enter
@@ -138,10 +137,8 @@ module qm_alloc #(
       qm_alloc_word u_word (
         .clk           (clk),
         .scan_en       (scan_en),
-        .clear_a_hit   (take_a & is_first[word]),
-        .clear_a_bits  (a_bits),
-        .clear_b_hit   (take_b & b_word[word]),
-        .clear_b_bits  (b_bits),
+        .clear_lowest  (clear_lowest[word]),
+        .clear_second  (clear_second[word]),
         .set_even_hit  (even_upper[word / 8] & even_lower[word % 8]),
         .set_even_bits (even_bits),
         .set_odd_hit   (odd_upper[word / 8] & odd_lower[word % 8]),

@@ -1,70 +1,54 @@
-// First and second word with a free page, as one-hot vectors
+// Words holding the lowest and the second-lowest free page of the slice
 module qm_alloc_search #(
-  parameter WORDS = 64
+  parameter WORDS = 48
 ) (
   input  wire [WORDS-1:0] word_any,
+  input  wire [WORDS-2:0] word_two,
   output wire [WORDS-1:0] is_first,
-  output wire [WORDS-1:0] is_second,
-  output wire             found_one,
-  output wire             found_two
+  output wire [WORDS-1:0] is_second
 );
 
-  // Words are searched in groups of eight, with a prefix over the
-  // groups, so that the depth grows with the log of the word count.
-  localparam GROUPS = (WORDS + 7) / 8;
+  // Each word counts its free pages saturated at two, as (any, two). A
+  // Sklansky prefix sums the counts of the words below each word, so the
+  // depth is the log of the word count.
+  localparam LOWER_WORDS = WORDS - 1;
+  localparam LEVELS = $clog2(LOWER_WORDS);
 
-  wire [GROUPS*8-1:0] flags;
+  genvar level;
+  genvar word;
 
-  assign flags = {{(GROUPS*8 - WORDS){1'b0}}, word_any};
+  generate
+    for (level = 0; level <= LEVELS; level = level + 1) begin : prefix
+      wire [LOWER_WORDS-1:0] sum_any;
+      wire [LOWER_WORDS-1:0] sum_two;
 
-  reg [GROUPS-1:0]   group_any;
-  reg [GROUPS-1:0]   group_two;
-  reg [GROUPS-1:0]   groups_below_one;
-  reg [GROUPS-1:0]   groups_below_two;
-  reg [GROUPS*8-1:0] inner_below_one;
-  reg [GROUPS*8-1:0] inner_below_two;
-  reg [GROUPS*8-1:0] first_flags;
-  reg [GROUPS*8-1:0] second_flags;
-  reg                total_one;
-  reg                total_two;
-  integer            group;
-  integer            slot;
+      for (word = 0; word < LOWER_WORDS; word = word + 1) begin : node
+        if (level == 0) begin : leaf
+          assign sum_any[word] = word_any[word];
+          assign sum_two[word] = word_two[word];
+        end else if (((word >> (level - 1)) & 1) == 1) begin : merge
+          localparam LOWER = ((word >> level) << level) + (1 << (level - 1)) - 1;
 
-  always @(*) begin
-    // Within each group
-    for (group = 0; group < GROUPS; group = group + 1) begin
-      inner_below_one[group*8] = 1'b0;
-      inner_below_two[group*8] = 1'b0;
-      for (slot = 1; slot < 8; slot = slot + 1) begin
-        inner_below_one[group*8+slot] = inner_below_one[group*8+slot-1] | flags[group*8+slot-1];
-        inner_below_two[group*8+slot] = inner_below_two[group*8+slot-1] | (inner_below_one[group*8+slot-1] & flags[group*8+slot-1]);
-      end
-      group_any[group] = inner_below_one[group*8+7] | flags[group*8+7];
-      group_two[group] = inner_below_two[group*8+7] | (inner_below_one[group*8+7] & flags[group*8+7]);
-    end
-
-    // Across groups
-    groups_below_one[0] = 1'b0;
-    groups_below_two[0] = 1'b0;
-    for (group = 1; group < GROUPS; group = group + 1) begin
-      groups_below_one[group] = groups_below_one[group-1] | group_any[group-1];
-      groups_below_two[group] = groups_below_two[group-1] | group_two[group-1] | (groups_below_one[group-1] & group_any[group-1]);
-    end
-    total_one = groups_below_one[GROUPS-1] | group_any[GROUPS-1];
-    total_two = groups_below_two[GROUPS-1] | group_two[GROUPS-1] | (groups_below_one[GROUPS-1] & group_any[GROUPS-1]);
-
-    // One-hot picks
-    for (group = 0; group < GROUPS; group = group + 1) begin
-      for (slot = 0; slot < 8; slot = slot + 1) begin
-        first_flags[group*8+slot] = flags[group*8+slot] & ~groups_below_one[group] & ~inner_below_one[group*8+slot];
-        second_flags[group*8+slot] = flags[group*8+slot] & ~groups_below_two[group] & ~inner_below_two[group*8+slot] & (groups_below_one[group] ^ inner_below_one[group*8+slot]);
+          assign sum_any[word] = prefix[level-1].sum_any[word] | prefix[level-1].sum_any[LOWER];
+          assign sum_two[word] = prefix[level-1].sum_two[word] | prefix[level-1].sum_two[LOWER] | (prefix[level-1].sum_any[word] & prefix[level-1].sum_any[LOWER]);
+        end else begin : pass
+          assign sum_any[word] = prefix[level-1].sum_any[word];
+          assign sum_two[word] = prefix[level-1].sum_two[word];
+        end
       end
     end
-  end
+  endgenerate
 
-  assign is_first = first_flags[WORDS-1:0];
-  assign is_second = second_flags[WORDS-1:0];
-  assign found_one = total_one;
-  assign found_two = total_two;
+  // Free pages in the words below each word
+  wire [WORDS-1:0] below_any;
+  wire [WORDS-1:0] below_two;
+
+  assign below_any = {prefix[LEVELS].sum_any, 1'b0};
+  assign below_two = {prefix[LEVELS].sum_two, 1'b0};
+
+  // First word: a free page and none below. Second: a free page and
+  // exactly one below.
+  assign is_first = word_any & ~below_any;
+  assign is_second = word_any & below_any & ~below_two;
 
 endmodule
