@@ -223,8 +223,8 @@ page table       ``fakeregfile_128x64`` 4       banks 0, 1 even queues, 2, 3 odd
 tail state       ``fakeregfile_32x46``  2       tail-even, tail-odd: slot (5), last offset (4),
                                                 tail page (12), one word per queue index
 head state       ``fakeregfile_32x46``  2       head-even, head-odd: slot (5), offset (4)
-free bitmap      flops                  PAGES   words of 32 pages, each with a registered
-                                                summary (any free, lowest and second lowest)
+free bitmap      flops                  PAGES   words of 32 pages, each with a summary of
+                                                its lowest and second-lowest free page
 occupancy        flops                  64      ``N`` (10), ``P`` (6), never-enqueued and
                                                 never-dequeued flags
 ================ ====================== ======= =================================================
@@ -256,15 +256,21 @@ Allocator
 ~~~~~~~~~
 
 The allocation loop runs from the bitmap flops through the search and back in
-one cycle. Each 32-page word keeps a registered summary: any page free, the
-index of its lowest free page and of its second lowest, and whether it has two.
-A grant searches the 64 word flags for the first two words with a free page,
-selects the two lowest pages from their summaries, clears the granted bits,
-sets the freed bits, and each word recomputes its summary from its own next
-value. The lowest and second-lowest free pages depend only on registers, so
-they are found while admission is still deciding, and the lane requests only
-gate the bit clears. The grants are exactly those of the rule above in every
-cycle, and the bench compares each one with the reference model.
+one cycle. Each 32-page word forms a summary from its own bit register: any
+page free, more than one free, and the indices of its lowest and second-lowest
+free pages. A saturating prefix over the words' flags marks the word that holds
+the slice's lowest free page and the word that holds the second lowest. Each
+word then decodes its own clears from its own indices, so the two candidate
+pages depend only on registers and the lane requests, which come late from
+admission, only gate a few gates in front of each bit. The 48-way select of
+the granted page numbers feeds the E1 output registers and stays out of the
+loop. Freed pages are set in the same update.
+
+Admission learns whether one or two pages are free from the free-count
+register, which always equals the number of set bits of the bitmap.
+
+The grants are exactly those of the rule above in every cycle, and the bench
+compares each one with the reference model.
 
 Configuration ring node
 ~~~~~~~~~~~~~~~~~~~~~~~
