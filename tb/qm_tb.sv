@@ -212,6 +212,7 @@ module qm_tb;
     model.seen_enq_valid = enq_valid;
     model.seen_enq_queue = enq_queue;
     if (model.errors > 0) begin
+      show_counts();
       $display("BENCH FAIL test %s stopped at cycle %0d after %0d mismatches", test_name, tb_cycle, model.errors);
       $finish;
     end
@@ -468,6 +469,12 @@ module qm_tb;
       model.fail($sformatf("test %s did not reach its case: %s", test_name, what));
   endtask
 
+  task automatic show_counts();
+    $display("admitted %0d, dropped %0d/%0d/%0d (threshold/ring/page), dequeued %0d, empty %0d, ring answers %0d, retries %0d",
+             model.count_admitted, model.count_drop_threshold, model.count_drop_ring, model.count_drop_page,
+             model.count_dequeued, model.count_empty, model.count_answer, model.count_retry);
+  endtask
+
   task automatic finish_test();
     drain();
     wait_cycles(20);
@@ -476,9 +483,7 @@ module qm_tb;
     @(negedge clk);
     @(negedge clk);
     if (model.errors == 0) begin
-      $display("admitted %0d, dropped %0d/%0d/%0d (threshold/ring/page), dequeued %0d, empty %0d, ring answers %0d, retries %0d",
-               model.count_admitted, model.count_drop_threshold, model.count_drop_ring, model.count_drop_page,
-               model.count_dequeued, model.count_empty, model.count_answer, model.count_retry);
+      show_counts();
       $display("BENCH PASS");
     end
     $finish;
@@ -649,22 +654,41 @@ module qm_tb;
     finish_test();
   endtask
 
-  task automatic fill_pass(int max_cycles, bit skip_full);
+  // Each lane fills the queues of its own slot one after another
+  task automatic fill_in_order(int cycles);
+    int sent [16];
+    for (int l = 0; l < 16; l++)
+      sent[l] = 0;
+    for (int n = 0; n < cycles; n++) begin
+      next_cycle();
+      for (int l = 0; l < 16; l++) begin
+        if (offer_enq(l, queue_of(l / 2, l % 2, (sent[l] / 512) % 32)))
+          sent[l]++;
+      end
+    end
+  endtask
+
+  // Round robin over the queues that still have room, until no page is left
+  task automatic top_up(int max_cycles);
     int cursor [16];
+    int spare;
     for (int l = 0; l < 16; l++)
       cursor[l] = l;
     for (int n = 0; n < max_cycles; n++) begin
       next_cycle();
+      spare = 0;
+      for (int s = 0; s < 8; s++)
+        spare += model.free_count[s];
+      if (spare == 0)
+        break;
       for (int l = 0; l < 16; l++) begin
         int q;
         q = queue_of(l / 2, l % 2, cursor[l] % 32);
-        if (skip_full) begin
-          for (int tries = 0; tries < 32; tries++) begin
-            if (model.held[q] < 32 || model.tail_offset[q] != 15)
-              break;
-            cursor[l]++;
-            q = queue_of(l / 2, l % 2, cursor[l] % 32);
-          end
+        for (int tries = 0; tries < 32; tries++) begin
+          if (model.held[q] < 32 || model.tail_offset[q] != 15)
+            break;
+          cursor[l]++;
+          q = queue_of(l / 2, l % 2, cursor[l] % 32);
         end
         if (offer_enq(l, q))
           cursor[l]++;
@@ -691,8 +715,15 @@ module qm_tb;
           ring_batch(frames);
         end
       end
-      fill_pass(512 * 32 + 64, 0);
+      fill_in_order(model.pages > 2048 ? 512 * 32 : model.pages * 8);
     join
+
+    // more cells for queues already at 32 pages
+    for (int n = 0; n < 64; n++) begin
+      for (int l = 0; l < 16; l++)
+        void'(offer_enq(l, queue_of(l / 2, l % 2, n % 4)));
+      next_cycle();
+    end
     drain();
     require(model.count_drop_threshold > 0, "code 0 drops");
     require(model.count_drop_ring > 0, "full rings");
@@ -704,7 +735,7 @@ module qm_tb;
     // one free page elsewhere, so the threshold lets slice 0 through
     for (int i = 0; i < 16; i++) begin
       next_cycle();
-      void'(offer_deq(15, 31));
+      void'(offer_deq(15, 0));
     end
     drain();
 
@@ -743,7 +774,7 @@ module qm_tb;
     frames.delete();
     frames.push_back(frame_of(1, 8, 0, 16'hffff));
     ring_batch(frames);
-    fill_pass(1200, 1);
+    top_up(1200);
     drain();
     ring_read_all(0);
 
