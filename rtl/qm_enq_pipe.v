@@ -12,10 +12,12 @@ module qm_enq_pipe (
   output wire [4:0]  view_index,
   input  wire [5:0]  view_pages,
   input  wire        view_never_enqueued,
+  input  wire        view_needs_page,
   output reg         e1_valid,
   output reg  [4:0]  e1_index,
   output reg  [5:0]  e1_pages,
-  output wire        needs_page,
+  output reg         needs_page,
+  output wire        fills_page,
   input  wire        admit,
   input  wire [11:0] grant_page,
   output wire [4:0]  open_slot,
@@ -99,31 +101,32 @@ module qm_enq_pipe (
     e1_index <= e0_index;
     e1_pages <= view_pages;
     never_enqueued <= view_never_enqueued;
+    needs_page <= view_needs_page;
   end
 
   // Tail state: slot, last offset, page
+  // Whether the tail page is full comes registered from the occupancy
+  // flags, not from this word, to keep the tail bank out of admission.
   wire [20:0] tail_word;
   wire [4:0]  tail_slot;
   wire [3:0]  tail_offset;
   wire [11:0] tail_page;
-  wire        page_full;
 
   assign tail_word = cache_hit ? cache_word : bank_word[20:0];
   assign tail_slot = tail_word[20:16];
   assign tail_offset = tail_word[15:12];
   assign tail_page = tail_word[11:0];
-  assign page_full = tail_offset == 4'd15;
-  assign needs_page = never_enqueued | page_full;
 
   // Next tail state
   wire [4:0]  next_slot;
   wire [3:0]  next_offset;
   wire [11:0] next_page;
 
-  assign next_slot = never_enqueued ? 5'd0 : (page_full ? tail_slot + 5'd1 : tail_slot);
+  assign next_slot = never_enqueued ? 5'd0 : (needs_page ? tail_slot + 5'd1 : tail_slot);
   assign next_offset = needs_page ? 4'd0 : tail_offset + 4'd1;
   assign next_page = needs_page ? grant_page : tail_page;
   assign next_word = {next_slot, next_offset, next_page};
+  assign fills_page = next_offset == 4'd15;
   assign load = admit;
   assign open_slot = next_slot;
 

@@ -38,10 +38,12 @@ module qm_slice #(
   wire [9:0]  view_index;
   wire [11:0] view_pages;
   wire [1:0]  view_never_enqueued;
+  wire [1:0]  view_needs_page;
   wire [1:0]  e1_valid;
   wire [9:0]  e1_index;
   wire [11:0] e1_pages;
   wire [1:0]  needs_page;
+  wire [1:0]  fills_page;
   wire [1:0]  admit;
   wire [1:0]  request;
   wire [23:0] grant_page;
@@ -72,10 +74,12 @@ module qm_slice #(
         .view_index          (view_index[5*lane +: 5]),
         .view_pages          (view_pages[6*lane +: 6]),
         .view_never_enqueued (view_never_enqueued[lane]),
+        .view_needs_page     (view_needs_page[lane]),
         .e1_valid            (e1_valid[lane]),
         .e1_index            (e1_index[5*lane +: 5]),
         .e1_pages            (e1_pages[6*lane +: 6]),
         .needs_page          (needs_page[lane]),
+        .fills_page          (fills_page[lane]),
         .admit               (admit[lane]),
         .grant_page          (grant_page[12*lane +: 12]),
         .open_slot           (open_slot[5*lane +: 5]),
@@ -133,6 +137,7 @@ module qm_slice #(
     .scan_en             (scan_en),
     .enq_cell            (admit),
     .enq_page            (request),
+    .enq_fill            (fills_page),
     .enq_index           (e1_index),
     .deq_cell            (take_cell),
     .deq_page            (last_cell_taken),
@@ -140,6 +145,7 @@ module qm_slice #(
     .view_index          (view_index),
     .view_pages          (view_pages),
     .view_never_enqueued (view_never_enqueued),
+    .view_needs_page     (view_needs_page),
     .read_index          (d1_index),
     .read_nonempty       (nonempty),
     .read_never_dequeued (never_dequeued)
