@@ -175,7 +175,9 @@ Slice ports
 
 Every slice input is registered inside the slice before use, except the
 clocks, the resets, ``slice_id`` and the scan pins, and every slice output
-comes straight from a register. Lane 0 is the even parity and lane 1 the odd
+comes straight from a register. ``free_total`` passes the class threshold
+shift before its register, so the slice registers the two lanes' thresholds
+rather than the total. Lane 0 is the even parity and lane 1 the odd
 parity throughout.
 
 ==================== ===== ===== ===================================================

@@ -107,9 +107,11 @@ value) makes the threshold equal to the total. With code 0 and a total below
 256 the threshold is 0 and every enqueue to the class is dropped.
 
 ``T(u)`` is the sum of the eight slices' free counts of cycle ``u - 4``. It
-passes the slice's free-count register, two adder stages, a broadcast register
-and the slice's input register, so a change of the bitmap at the end of cycle
-``v`` reaches admission in cycle ``v + 5``. During reset and for the first
+passes the slice's free-count register, two adder stages and a broadcast
+register, and in the slice the class threshold is formed from it in E0 and
+registered, so a change of the bitmap at the end of cycle ``v`` reaches
+admission in cycle ``v + 5``. A threshold above 63 is held at 63, which
+changes no decision since ``P`` never exceeds 32. During reset and for the first
 four cycles after it, the counts taken for the sum are ``PAGES`` per slice.
 
 A dropped enqueue changes no state.
@@ -204,7 +206,7 @@ cycle            register
 ``v + 2``        top adder stage 1 (four pair sums)
 ``v + 3``        top adder stage 2 (the total)
 ``v + 4``        broadcast register
-``v + 5``        slice input register, used by admission
+``v + 5``        slice threshold registers, used by admission
 ================ ===============================================================
 
 Slice internals
