@@ -704,14 +704,15 @@ module qm_tb;
     int b_queue;
     start_up();
 
-    // Code 15 everywhere, code 0 for class 0 of slice 7. The writes overlap
-    // the start of the fill, where the total is far above any threshold.
+    // Code 15 everywhere except classes 4 and 5 of slices 1 to 7, at code 0,
+    // so that slice 0 can run out of pages. The writes overlap the start of
+    // the fill, where the total is far above any threshold.
     fork
       begin
         for (int r = 0; r < 4; r++) begin
           frames.delete();
           for (int n = 1; n <= 8; n++)
-            frames.push_back(frame_of(1, n, r, (n == 8 && r == 0) ? 16'hfff0 : 16'hffff));
+            frames.push_back(frame_of(1, n, r, (r == 1 && n > 1) ? 16'hff00 : 16'hffff));
           ring_batch(frames);
         end
       end
@@ -756,23 +757,27 @@ module qm_tb;
     if (model.pages <= 2048)
       require(model.count_drop_page_odd > count_then, "odd lane dropped with one page left");
 
-    // several pages freed, then granted lowest first
+    // Pages freed in words far apart, then granted to both lanes at once,
+    // lowest first
     for (int i = 0; i < 16; i++) begin
       for (int s = 0; s < 8; s++) begin
-        script_deq(i, queue_of(s, 0, 20 + s / 2));
-        script_deq(i, queue_of(s, 1, 20 + s / 2));
+        for (int j = 0; j < 3; j++) begin
+          script_deq(i + 16 * j, queue_of(s, 0, 1 + 8 * j));
+          script_deq(i + 16 * j, queue_of(s, 1, 5 + 8 * j));
+        end
       end
     end
-    for (int i = 0; i < 24; i++) begin
+    for (int j = 0; j < 3; j++) begin
       for (int l = 0; l < 16; l++)
-        script_enq(20 + i, l, queue_of(l / 2, l % 2, 20 + l / 4));
+        script_enq(60 + j, l, queue_of(l / 2, l % 2, (l % 2 == 0 ? 1 : 5) + 8 * j));
     end
     script_run();
     drain();
 
     // top everything up so that the total reaches zero
     frames.delete();
-    frames.push_back(frame_of(1, 8, 0, 16'hffff));
+    for (int n = 1; n <= 8; n++)
+      frames.push_back(frame_of(1, n, 1, 16'hffff));
     ring_batch(frames);
     top_up(1200);
     drain();
@@ -794,6 +799,13 @@ module qm_tb;
       require(0, "free total of zero");
     else
       $display("note: PAGES %0d leaves free pages when every ring is full; the zero-total case was not run", model.pages);
+
+    // one cell from every queue, some of them holding 512
+    for (int i = 0; i < 32; i++) begin
+      for (int k = 0; k < 16; k++)
+        void'(offer_deq(k, i));
+      next_cycle();
+    end
     finish_test();
   endtask
 
@@ -922,7 +934,9 @@ module qm_tb;
       background_traffic();
       begin
         // reset values, then every register written and read back
-        for (int r = 0; r < 7; r++)
+        for (int r = 0; r < 16; r++)
+          ring_read_all(r);
+        for (int r = 32; r < 128; r *= 2)
           ring_read_all(r);
         ring_read_all(127);
         for (int r = 0; r < 7; r++) begin
@@ -1024,15 +1038,22 @@ module qm_tb;
   task automatic test_short_queue();
     start_up();
 
-    // every slot keeps one queue at 1 to 3 cells for 44 pages
-    for (int n = 0; n < 700; n++) begin
-      next_cycle();
-      for (int l = 0; l < 16; l++) begin
-        int lag;
-        lag = 3 + l % 3;
-        void'(offer_enq(l, queue_of(l / 2, l % 2, (l * 5) % 32)));
-        if (n >= lag)
-          void'(offer_deq(l, (l * 5) % 32));
+    // every slot keeps one queue at 1 to 3 cells for 60 pages, the level
+    // changing every 320 cycles
+    begin
+      int leave_at [16][$];
+      for (int n = 0; n < 960; n++) begin
+        next_cycle();
+        for (int l = 0; l < 16; l++) begin
+          int index;
+          index = (l * 5) % 32;
+          if (offer_enq(l, queue_of(l / 2, l % 2, index)))
+            leave_at[l].push_back(n + 3 + (l + n / 320) % 3);
+          if (leave_at[l].size() > 0 && leave_at[l][0] <= n) begin
+            if (offer_deq(l, index))
+              void'(leave_at[l].pop_front());
+          end
+        end
       end
     end
     drain();
