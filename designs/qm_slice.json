@@ -22,11 +22,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "cfg_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "qm_tb",
     "files": [
@@ -56,14 +74,31 @@
       "+test=short_queue",
       "+test=back_to_back",
       "+test=same_cycle",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/qm_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_32x46"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/qm_slice/config.tcl", "sdc": ["constraints/qm_slice.func.sdc"]},
-  "goal": {"figure": "bench_enq_cells_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Leistungssteigerung der Heap-Anbindung von Java-Bytecode-Mehrkernprozessoren, sections 3 and 4"]}
+  "flow": {
+    "config": "flow/qm_slice/config.tcl",
+    "sdc": [
+      "constraints/qm_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_enq_cells_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Leistungssteigerung der Heap-Anbindung von Java-Bytecode-Mehrkernprozessoren, sections 3 and 4"
+    ]
+  }
 }
