@@ -45,3 +45,12 @@ load_ff = 2.0
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow stitches the chains after placement; the RTL declares the ports and ties the outputs low"
+
+# Shift: the tester's pins settle within 40% of the 10 ns shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0

@@ -30,11 +30,23 @@ lef = "build/qm_slice/views/qm_slice.lef"
 gds = "build/qm_slice/6_final.gds"
 lib = { slow = "build/qm_slice/views/qm_slice_slow.lib", fast = "build/qm_slice/views/qm_slice_fast.lib", typical = "build/qm_slice/views/qm_slice_typical.lib" }
 
+# Scan, mode and reset pins in functional mode: the scan pins are timed
+# against clk as a tester drives them; the resets are asynchronous and bounded
+# by their own maximum delays.
 [[timing.port]]
-name = "scan_*"
+name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift: the tester's pins settle within 40% of the 10 ns shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -1,0 +1,98 @@
+Integration notes
+=================
+
+``qm_top`` is delivered as one hard block with eight copies of the hard
+slice ``qm_slice`` inside it. This page is for the chip team that places it
+next to the ingress pipes and the egress schedulers. Ports and registers are
+in the interface document and the behaviour behind them in the plan.
+
+Placement and pins
+------------------
+
+The block is about twice as wide as it is tall. The ingress links' 512 pins
+sit on the north edge, grouped at its middle where the crossbar is. Each
+egress link's 68 pins sit on the south edge under the slice that serves it,
+link 0 at the west. The ring, scan, reset and mode pins are on the west edge,
+and the ``clk`` pin is at the southwest corner. The top routes signals up to
+M7 and its power grid up to M9, so the chip may cross the block on M8 and
+above only where its own grid leaves tracks free.
+
+Clocks
+------
+
+=========== ========= ==================================================================
+clock       period    notes
+=========== ========= ==================================================================
+``clk``     1.25 ns   mean insertion delay 595 ps from the pin at the slow corner, skew
+                      100 ps at most, to match the neighbours on the same spine
+``cfg_clk`` 10 ns     asynchronous to ``clk``; its own small tree
+=========== ========= ==================================================================
+
+Both clocks run at 10 ns in scan shift. The block's budgets assume that the
+chip's registers on the other side of each link see their clock at the same
+mean insertion delay.
+
+Port timing
+-----------
+
+Budgets are given as the delay outside the block, against the mean clock
+arrival at the block's registers, at SS 0.63 V 100 C with 5% OCV.
+
+============== ======================= ========== ========== ===========================
+interface      clock                   input      output     load, driver
+============== ======================= ========== ========== ===========================
+ingress        ``clk``                 650 ps     625 ps     5 fF, BUFx2
+egress         ``clk``                 480 ps     500 ps     3 fF, BUFx2
+ring           ``cfg_clk``             4.5 ns     4.5 ns     4 fF, BUFx2
+============== ======================= ========== ========== ===========================
+
+Every input is captured by a register close to its pin and every output comes
+from one, so nothing passes through the block in one cycle. ``rst_n`` and
+``cfg_rst_n`` are asynchronous and are synchronized inside.
+
+Resets and start-up
+-------------------
+
+The two resets are independent. The ingress pipes and egress schedulers must
+wait for ``ready`` after ``rst_n`` and treat every request outstanding at the
+reset as lost. The ring master must wait for ``ring_in_ready`` after
+``cfg_rst_n`` and resend any frame that came back with ``retry``. A write of
+the class codes after ``rst_n`` restores the chip's own settings, since the
+reset returns them to code 8.
+
+Ring master
+-----------
+
+Frames enter at ``ring_in`` and return at ``ring_out`` after the block's ten
+``cfg_clk`` stages, or later for an answer. A node holds one access at a time,
+so a master should wait for the answer from a node before sending it another
+frame, and should leave gaps in the ring, since an answer waits for a cycle in
+which no frame arrives at its node.
+
+Test
+----
+
+The block has 60 scan chains, all with ``scan_in`` and ``scan_out`` on the
+west edge. Chains 0 to 2 and every slice's first six chains are on ``clk``,
+chain 3 and every slice's seventh chain are on ``cfg_clk``. ``scan_en`` opens
+every clock gate. ``scan_mode`` passes the reset pins straight to the resets,
+so a tester must hold them inactive during shift.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS at 0.7 V nominal. Its static drop
+budget is 3% of the rail, of which 2.5% is spent in the top's grid from the
+bumps to the slice pins and 0.5% inside each slice. The figures assume the
+bump pattern in the flow's power-grid script, and each SRAM bank drawing 2.0
+mW (128x64) or 0.8 mW (32x46).
+
+Hand-off views
+--------------
+
+For each level the flow writes the views that the level above reads: GDS,
+abstract LEF, Liberty at the slow, typical and fast corners (each from a
+session with one corner loaded, from an SDC without a driving cell), the
+netlist, SPEF and the SDC of each mode. The SRAM timing rests on
+typical-only models with a 10% derate, so every figure that depends on them
+is an estimate.
