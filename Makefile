@@ -1,13 +1,4 @@
-# Impatiens-QM implementation flow
-#
-#   make synth LEVEL=qm_slice      netlist, build/LEVEL/1_synth.v
-#   make floorplan                 scan flops, banks, grid and pins, 2_floorplan.odb
-#   make place                     global and detailed placement, 3_place.odb
-#   make report                    slow-corner timing of the placed design
-#   make check-floorplan           floorplan and scan rules on the placed design
-#
-# A stage runs again only when the content of its inputs changes: each output
-# keeps the SHA-1 of its inputs beside it, so file dates play no part.
+# Impatiens-QM implementation flow (make place LEVEL=qm_slice, and so on)
 
 LEVEL ?= qm_slice
 BUILD_DIR ?= build/$(LEVEL)
@@ -17,12 +8,28 @@ SCRIPTS := flow/scripts
 OPENROAD := openroad -no_init -exit
 export LEVEL BUILD_DIR RTL_FILES
 
-OPEN_INPUTS := $(SCRIPTS)/open.tcl $(CONFIG) constraints/$(LEVEL).func.sdc
+OPEN_INPUTS := $(SCRIPTS)/open.tcl constraints/$(LEVEL).func.sdc
 
-# $(call stage,name,inputs,output,command)
+# The slices stand as hard blocks in the top, read from their own views.
+ifeq ($(LEVEL),qm_top)
+MACRO_SCRIPT := slice_row.tcl
+OPEN_INPUTS += build/qm_slice/views/qm_slice.lef build/qm_slice/views/qm_slice_slow.lib
+else
+MACRO_SCRIPT := macro_place.tcl
+endif
+
+# The top's SDC leaves the scan controls free when QM_FLOW is set.
+export QM_FLOW := 1
+
+# A stage reads only the design section of the settings and its own ones.
+settings = awk -v keep="design $(1)" 'BEGIN { split(keep, names, " "); for (i in names) wanted[names[i]] = 1 } /^\# [a-z]+$$/ { on = ($$2 in wanted) } on' $(CONFIG)
+
+# A stage runs again only when the content of its inputs changes. Each
+# output keeps the SHA-1 of its inputs beside it, so file dates play no part.
+# $(call stage,name,inputs,output,command,sections)
 define stage
 	@mkdir -p $(BUILD_DIR)/logs
-	@sum=$$(sha1sum $(2) | sha1sum | cut -c1-40); \
+	@sum=$$( { sha1sum $(2); $(call settings,$(5)); } | sha1sum | cut -c1-40); \
 	if [ -f $(3) ] && [ "$$(cat $(3).sha1 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(1): unchanged"; \
 	else \
@@ -33,30 +40,56 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place report check-floorplan image clean
+.PHONY: synth floorplan place report views check-floorplan check-floorplan-bad image ci clean
 
 synth:
-	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl $(CONFIG),$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl)
+	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl,synthesis)
 
 floorplan: synth
-	$(call stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v $(SCRIPTS)/floorplan.tcl $(OPEN_INPUTS),$(BUILD_DIR)/2_1_floorplan.odb,$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
-	$(call stage,2_2_scan,$(BUILD_DIR)/2_1_floorplan.odb $(SCRIPTS)/scan_insert.tcl $(OPEN_INPUTS),$(BUILD_DIR)/2_2_scan.odb,$(OPENROAD) $(SCRIPTS)/scan_insert.tcl)
-	$(call stage,2_3_macros,$(BUILD_DIR)/2_2_scan.odb $(SCRIPTS)/macro_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/2_3_macros.odb,$(OPENROAD) $(SCRIPTS)/macro_place.tcl)
-	$(call stage,2_4_pdn,$(BUILD_DIR)/2_3_macros.odb $(SCRIPTS)/pdn.tcl $(OPEN_INPUTS),$(BUILD_DIR)/2_4_pdn.odb,$(OPENROAD) $(SCRIPTS)/pdn.tcl)
-	$(call stage,2_5_pins,$(BUILD_DIR)/2_4_pdn.odb $(SCRIPTS)/pin_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/2_floorplan.odb,$(OPENROAD) $(SCRIPTS)/pin_place.tcl)
+	$(call stage,2_1_floorplan,$(BUILD_DIR)/1_synth.v $(SCRIPTS)/floorplan.tcl $(OPEN_INPUTS),$(BUILD_DIR)/2_1_floorplan.odb,$(OPENROAD) $(SCRIPTS)/floorplan.tcl,floorplan)
+	$(call stage,2_2_scan,$(BUILD_DIR)/2_1_floorplan.odb $(SCRIPTS)/scan_insert.tcl $(OPEN_INPUTS),$(BUILD_DIR)/2_2_scan.odb,$(OPENROAD) $(SCRIPTS)/scan_insert.tcl,scan)
+	$(call stage,2_3_macros,$(BUILD_DIR)/2_2_scan.odb $(SCRIPTS)/$(MACRO_SCRIPT) $(OPEN_INPUTS),$(BUILD_DIR)/2_3_macros.odb,$(OPENROAD) $(SCRIPTS)/$(MACRO_SCRIPT),macros)
+	$(call stage,2_4_pdn,$(BUILD_DIR)/2_3_macros.odb $(SCRIPTS)/pdn.tcl $(OPEN_INPUTS),$(BUILD_DIR)/2_4_pdn.odb,$(OPENROAD) $(SCRIPTS)/pdn.tcl,macros grid)
+	$(call stage,2_5_pins,$(BUILD_DIR)/2_4_pdn.odb $(SCRIPTS)/pin_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/2_floorplan.odb,$(OPENROAD) $(SCRIPTS)/pin_place.tcl,pins placement)
 
 place: floorplan
-	$(call stage,3_1_global_place,$(BUILD_DIR)/2_floorplan.odb $(SCRIPTS)/global_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_1_global_place.odb,$(OPENROAD) $(SCRIPTS)/global_place.tcl)
-	$(call stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb $(SCRIPTS)/scan_stitch.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_2_scan_stitch.odb,$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl)
-	$(call stage,3_3_repair,$(BUILD_DIR)/3_2_scan_stitch.odb $(SCRIPTS)/repair.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_3_repair.odb,$(OPENROAD) $(SCRIPTS)/repair.tcl)
-	$(call stage,3_4_detail_place,$(BUILD_DIR)/3_3_repair.odb $(SCRIPTS)/detail_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_place.odb,$(OPENROAD) $(SCRIPTS)/detail_place.tcl)
+	$(call stage,3_1_global_place,$(BUILD_DIR)/2_floorplan.odb $(SCRIPTS)/global_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_1_global_place.odb,$(OPENROAD) $(SCRIPTS)/global_place.tcl,placement)
+	$(call stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb $(SCRIPTS)/scan_stitch.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_2_scan_stitch.odb,$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl,scan)
+	$(call stage,3_3_repair,$(BUILD_DIR)/3_2_scan_stitch.odb $(SCRIPTS)/repair.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_3_repair.odb,$(OPENROAD) $(SCRIPTS)/repair.tcl,placement)
+	$(call stage,3_4_detail_place,$(BUILD_DIR)/3_3_repair.odb $(SCRIPTS)/detail_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_place.odb,$(OPENROAD) $(SCRIPTS)/detail_place.tcl,placement)
 
 report: place
-	$(call stage,3_report,$(BUILD_DIR)/3_place.odb $(SCRIPTS)/report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/3_place.txt,$(OPENROAD) $(SCRIPTS)/report.tcl)
+	$(call stage,3_report,$(BUILD_DIR)/3_place.odb $(SCRIPTS)/report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/3_place.txt,$(OPENROAD) $(SCRIPTS)/report.tcl,placement)
 	@grep -E "^(worst|tns|cells|Vt|utilization)" $(BUILD_DIR)/reports/3_place.txt
 
+image: place
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.2 $(OPENROAD) $(SCRIPTS)/save_image.tcl
+	convert runs/$(LEVEL)_placed.png -colors 16 -strip PNG8:runs/$(LEVEL)_placed.png
+
 check-floorplan: place
-	$(OPENROAD) scripts/check_floorplan.tcl $(BUILD_DIR)/3_place.odb $(CONFIG)
+	CHECK_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must also reject a known bad floorplan, for the right reason.
+check-floorplan-bad: place
+	GOOD_DB=$(BUILD_DIR)/3_place.odb CHECK_DB=$(BUILD_DIR)/bad_bank.odb $(OPENROAD) tests/cases/floorplan_bad_bank.tcl
+	! CHECK_DB=$(BUILD_DIR)/bad_bank.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_bad.log
+	grep -F 'FAIL  orientation lanes\[0\].u_page_table.u_bank0' $(BUILD_DIR)/logs/check_floorplan_bad.log
+
+# Continuous integration: sources and bench, the slice through placement with
+# its floorplan check, and the early sign-off run of both levels.
+ci:
+	signoff run signoff/qm_slice.toml --only lock,design,bench
+	signoff run signoff/qm_top.toml --only lock,design,bench
+	$(MAKE) place check-floorplan check-floorplan-bad LEVEL=qm_slice
+	signoff run signoff/qm_slice.toml --early build/qm_slice/3_place.odb
+	$(MAKE) synth LEVEL=qm_top
+	signoff run signoff/qm_top.toml --early build/qm_top/1_synth.v
+
+# views for the level above, one corner a session
+views: place
+	$(call stage,4_views_slow,$(BUILD_DIR)/3_place.odb $(SCRIPTS)/views.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_slow.lib,CORNER=SS $(OPENROAD) $(SCRIPTS)/views.tcl,placement grid)
+	$(call stage,4_views_typical,$(BUILD_DIR)/3_place.odb $(SCRIPTS)/views.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_typical.lib,CORNER=TT $(OPENROAD) $(SCRIPTS)/views.tcl,placement grid)
+	$(call stage,4_views_fast,$(BUILD_DIR)/3_place.odb $(SCRIPTS)/views.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_fast.lib,CORNER=FF $(OPENROAD) $(SCRIPTS)/views.tcl,placement grid)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,47 +1,63 @@
-# qm_slice implementation settings
+# qm_slice implementation settings, one section per stage
 
+# design
 set top qm_slice
 set func_sdc constraints/qm_slice.func.sdc
 set macro_masters {fakeregfile_128x64 fakeregfile_32x46}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set flop_vt LVT
 
 # synthesis
 set abc_vt {LVT}
-set flop_vt LVT
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set abc_delay_ps 1250
 set abc_load_ff 3.9
 
 # floorplan
-# 5,794 um2 of cells, scan flops and banks at 54%, 778 rows tall
-set core_width 50.976
+# 5,902 um2 of cells, scan flops and banks at 54%, 778 rows tall
+set core_width 51.84
 set core_height 210.06
 set core_margin 0.54
 
 # macros
 set macro_halo 2.0
 
+# grid
+# straps as {layer width spacing pitch offset}, connections as {layers cut pitch}
+set grid_pin_layer M6
+set grid_straps {{M5 0.12 0.072 5.4 0.3} {M6 0.288 0.096 5.4 0.513}}
+set grid_connects {{{M1 M2}} {{M2 M5}} {{M5 M6}}}
+set macro_grid_cells $macro_masters
+set macro_grid_straps {}
+set macro_grid_connects {{{M4 M5}}}
+
 # pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set north_ports {enq_valid* enq_queue* enq_rsp_* enq_note_* free_total* free_count* slice_id*}
-set south_ports {deq_* rst_n}
-set west_ports {ring_in_* cfg_clk cfg_rst_n scan_en scan_in* scan_out*}
-set east_ports {ring_out_*}
-set ring_pin_span 40.0
-
-# power grid
-set strap_pitch 5.4
-set grid_pin_layer M6
+# The ring pins stay north of the bank columns, beside the ring node and
+# admission, and clear of the banks' M4 obstruction.
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set ring_pins [format %.2f-%.2f [expr {$die_height - 40}] [expr {$die_height - 2}]]
+set pin_groups [list \
+  top:* {enq_valid* enq_queue* enq_rsp_* enq_note_* free_total* free_count* slice_id*} \
+  bottom:* {deq_* rst_n} \
+  left:$ring_pins {ring_in_* cfg_clk cfg_rst_n scan_en scan_in* scan_out*} \
+  right:$ring_pins {ring_out_*}]
+# clock in the middle of the south edge, on an M5 track
+set clock_pin [list M5 [expr {0.012 + 0.048 * round(($die_width / 2 - 0.012) / 0.048)}] 0]
 
 # placement
 set place_density 0.64
 set max_routing_layer M5
 set routing_adjustment 0.25
+set max_fanout 16
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0
-set max_fanout 16
-set repair_tns_percent 20
+set repair_tns_percent 5
+set repair_iterations 1000
+set repair_moves sizeup,swap,vt_swap,buffer
 
-# scan: clock port, first chain, number of chains
+# scan
+# chains as clock port, first chain, number of chains
 set scan_chains {clk 0 6 cfg_clk 6 1}
 set scan_band_height 5.4

@@ -4,18 +4,26 @@ set build $::env(BUILD_DIR)
 source flow/$level/config.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set_thread_count 8
 
 source $platform/liberty_suppressions.tcl
 
-# slow corner, standard cells first so that the SDC is read in ps and fF
+# one corner, slow unless named, standard cells first so that the SDC is
+# read in ps and fF
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
+}
+set corner_name [dict get {SS slow TT typical FF fast} $corner]
+if {[info exists hard_blocks]} {
+  foreach hard_block $hard_blocks {
+    read_liberty build/$hard_block/views/${hard_block}_$corner_name.lib
+  }
 }
 
 # previous checkpoint
@@ -27,6 +35,11 @@ if {[file extension $checkpoint] eq ".v"} {
   foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
   }
+  if {[info exists hard_blocks]} {
+    foreach hard_block $hard_blocks {
+      read_lef build/$hard_block/views/$hard_block.lef
+    }
+  }
   read_verilog $checkpoint
   link_design $top
 } else {
@@ -34,6 +47,10 @@ if {[file extension $checkpoint] eq ".v"} {
 }
 set block [ord::get_db_block]
 
-read_sdc $func_sdc
+if {[info exists func_sdc_override]} {
+  read_sdc $func_sdc_override
+} else {
+  read_sdc $func_sdc
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, pins on M6
+# Power grid: M1 and M2 rails and straps above them, then the macros' own taps
 set checkpoint $::env(BUILD_DIR)/2_3_macros.odb
 source flow/scripts/open.tcl
 
@@ -11,17 +11,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+foreach strap $grid_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach connect $grid_connects {
+  lassign $connect layers cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers $layers
+  } else {
+    add_pdn_connect -grid core -layers $layers -cut_pitch $cut_pitch
+  }
+}
 
-# The banks bring their supplies out as M4 bars across the whole macro, which
-# the M5 straps above cross and tap.
-define_pdn_grid -name banks -macro -cells $macro_masters -voltage_domains CORE \
+# macros: their supply pins are tapped from the straps that cross them
+define_pdn_grid -name macros -macro -cells $macro_grid_cells -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid banks -layers {M4 M5}
+foreach strap $macro_grid_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach connect $macro_grid_connects {
+  lassign $connect layers cut_pitch
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid macros -layers $layers
+  } else {
+    add_pdn_connect -grid macros -layers $layers -cut_pitch $cut_pitch
+  }
+}
 
 pdngen
 check_power_grid -net VDD

@@ -4,12 +4,22 @@ source flow/scripts/open.tcl
 
 set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 set_max_fanout $max_fanout [current_design]
-estimate_parasitics -placement
 
+# one tie cell beside each constant input, in place of synthesis' single one
+set tie_flavour [string map {VT ""} $flop_vt]
+repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_$tie_flavour/H]
+repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_$tie_flavour/L]
+
+estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+
+# Buffer removal first is left out: on this netlist it spent more than 20
+# minutes on its first pass without a result.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+  -max_iterations $repair_iterations -sequence $repair_moves
+
 report_worst_slack -max
 report_tns
 

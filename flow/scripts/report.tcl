@@ -14,35 +14,40 @@ puts $out [format "worst setup slack: %.1f ps" [worst_slack -max]]
 puts $out [format "worst hold slack: %.1f ps" [worst_slack -min]]
 puts $out [format "tns setup: %.1f ps" [total_negative_slack -max]]
 
-# cells by block of the slice
-set counts {}
+# cells by kind and by threshold voltage
+set kinds {}
 set vt_counts {}
 set cell_area 0
 set macro_area 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$master getName]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    dict incr kinds "macros"
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[string match TAPCELL* [$master getName]]} {
-    dict incr counts "taps and end caps"
+  if {[string match TAPCELL* $name]} {
+    dict incr kinds "taps and end caps"
     continue
   }
   incr cells
-  regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
+  regexp {_ASAP7_75t_(\w+)$} $name -> flavour
   dict incr vt_counts $flavour
-  if {![regexp {^(lanes\\\[\d\\\]\.\w+|\w+)\.} [$inst getName] -> group]} {
-    set group "slice level (ports, repair)"
+  switch -glob $name {
+    SDFH* { dict incr kinds "scan flops" }
+    ICG* { dict incr kinds "clock gates" }
+    BUF* - INV* { dict incr kinds "buffers and inverters" }
+    TIE* { dict incr kinds "ties" }
+    default { dict incr kinds "logic" }
   }
-  dict incr counts $group
 }
 puts $out "cells: $cells"
-foreach group [lsort [dict keys $counts]] {
-  puts $out [format "  %-32s %6d" $group [dict get $counts $group]]
+foreach kind [lsort [dict keys $kinds]] {
+  puts $out [format "  %-24s %6d" $kind [dict get $kinds $kind]]
 }
 foreach flavour {R L SL} {
   set count [expr {[dict exists $vt_counts $flavour] ? [dict get $vt_counts $flavour] : 0}]
@@ -56,5 +61,5 @@ puts $out [format "utilization: %.1f%% (cells %.0f um2, banks %.0f um2, core %.0
 close $out
 
 tee -quiet -append -file $path {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -quiet -append -file $path {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1}
-tee -quiet -append -file $path {report_checks -path_delay min -group_path_count 3 -digits 1}
+tee -quiet -append -file $path {report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1}
+tee -quiet -append -file $path {report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1}

@@ -65,11 +65,22 @@ proc serpentine {insts band} {
   return $ordered
 }
 
+# port by its plain name, whether the netlist kept the bus or split it
+proc port_named {name} {
+  global block
+  foreach bterm [$block getBTerms] {
+    if {[string map {\\ ""} [$bterm getName]] eq $name} {
+      return $bterm
+    }
+  }
+  return NULL
+}
+
 set scan_out_nets {}
 proc stitch {chain scan_in scan_out} {
   global block followers scan_out_nets
-  set first [$block findBTerm $scan_in]
-  set port [$block findBTerm $scan_out]
+  set first [port_named $scan_in]
+  set port [port_named $scan_out]
   if {$first eq "NULL" || $port eq "NULL"} {
     error "no port $scan_in or $scan_out"
   }
@@ -108,7 +119,7 @@ foreach {port first count} $scan_chains {
   for {set index 0} {$index < $count} {incr index} {
     set chain [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
     set bit [expr {$first + $index}]
-    stitch $chain "scan_in\\\[$bit\\\]" "scan_out\\\[$bit\\\]"
+    stitch $chain "scan_in\[$bit\]" "scan_out\[$bit\]"
     puts "chain $bit on $port: [llength $chain] flops"
   }
   dict unset domains $port

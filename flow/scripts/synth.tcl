@@ -40,6 +40,14 @@ foreach file $::env(RTL_FILES) {
 }
 hierarchy -check -top $top
 
+# hardened blocks stay instances, timed later by their own views
+if {[info exists hard_blocks]} {
+  foreach block $hard_blocks {
+    blackbox $block
+  }
+  hierarchy -top $top
+}
+
 # generic synthesis
 synth -top $top -noabc
 opt_clean -purge
@@ -70,7 +78,7 @@ tee -o $build/reports/1_synth_hier.txt stat {*}$liberty_args -top $top
 
 flatten
 opt_clean -purge
-splitnets -ports
+splitnets
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$flop_tag H -locell TIELOx1_ASAP7_75t_$flop_tag L
 opt_clean -purge
 
