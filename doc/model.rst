@@ -145,14 +145,20 @@ which the first is still in E1, finds an unwritten word, and fails with
 Testbench tests
 ---------------
 
-=========================================================== ===================================
-test                                                        from
-=========================================================== ===================================
-two back-to-back enqueues to a never-used queue, then       seeded counterexample
-enqueues on every cycle across offsets 14, 15 and 0
-one queue enqueued and dequeued with at least four          bank read path, which a single
-operations of other queues of its parity between two of its queue per parity never reaches
-own, with addresses checked against the reference model
-a queue filled to 32 pages, then drained on the same cycles ``P`` falling in D1 before the free
-as new enqueues that reopen the slot the head just left     in D2
-=========================================================== ===================================
+Each case below is exercised by a run of the top-level bench, which compares
+every address with the reference model.
+
+================================================= =============================== ==========================================
+case                                              from                            bench run
+================================================= =============================== ==========================================
+two back-to-back enqueues to a never-used queue,  seeded counterexample           ``back_to_back``, first part: 40 cells in
+then enqueues on every cycle across offsets 14,                                   consecutive cycles to never-used queues
+15 and 0
+one queue enqueued and dequeued with at least     bank read path, which a single  ``workload``: each lane rotates over the 32
+four operations of other queues of its parity     queue per parity never reaches  queues of its parity, so its operations
+between two of its own                                                            reads its state from the bank
+a queue filled to 32 pages, then drained while    ``P`` falling in D1 before the  ``full``, the step in which the even lane
+new enqueues reopen the slot the head just left   free in D2                      takes the last page: a full ring is
+                                                                                  drained and an enqueue opens slot 0 two
+                                                                                  cycles after the head leaves it
+================================================= =============================== ==========================================

@@ -10,7 +10,8 @@ MODEL_CC := cc -O2 -mcx16
 model: model-messages model-pipeline-enqueue model-pipeline-dequeue model-seeded
 
 model-tools:
-	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	@command -v rumur > /dev/null || apt-get install -y rumur
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 
 # model sources for each run
