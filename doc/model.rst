@@ -156,7 +156,7 @@ then enqueues on every cycle across offsets 14,                                 
 15 and 0
 one queue enqueued and dequeued with at least     bank read path, which a single  ``workload``: each lane rotates over the 32
 four operations of other queues of its parity     queue per parity never reaches  queues of its parity, so its operations
-between two of its own                                                            reads its state from the bank
+between two of its own                                                            read their state from the bank
 a queue filled to 32 pages, then drained while    ``P`` falling in D1 before the  ``full``, the step in which the even lane
 new enqueues reopen the slot the head just left   free in D2                      takes the last page: a full ring is
                                                                                   drained and an enqueue opens slot 0 two
