@@ -64,8 +64,8 @@ C    795f956, 50.98 um                   33,844   detailed       +5.0       0   
 D    795f956, 51.84 um                   34,171   detailed       +5.6       0           +11.1    55.0%
 ==== =================================== ======== ============== ========== =========== ======== ======
 
-Cells are those of the placed design with taps and repair buffers, except in
-run A, where they are the synthesized count.
+Cells are those of the placed design with taps and repair buffers in runs C
+and D, and the synthesized count in runs A and B.
 
 Run A. Global placement's timing-driven repair buffered ``scan_en``, which
 reaches every scan flop and clock gate, as a chain of 40 ``load_slew``
