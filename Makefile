@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place report views check-floorplan check-floorplan-bad image ci clean
+.PHONY: synth floorplan place report views check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-flow clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl,synthesis)
@@ -75,15 +75,27 @@ check-floorplan-bad: place
 	! CHECK_DB=$(BUILD_DIR)/bad_bank.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_bad.log
 	grep -F 'FAIL  orientation lanes\[0\].u_page_table.u_bank0' $(BUILD_DIR)/logs/check_floorplan_bad.log
 
-# Continuous integration: sources and bench, the slice through placement with
-# its floorplan check, and the early sign-off run of both levels.
+# Placed-design checks: constraints, endpoints, macros and supply pins.
+check-setup: place
+	CHECK_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) $(SCRIPTS)/check_setup.tcl
+
+# Continuous integration, in three lanes side by side: each level's sources,
+# bench and mutants, and the slice through placement with its checks and the
+# early sign-off runs of both levels.
 ci:
-	signoff run signoff/qm_slice.toml --only lock,design,bench
-	signoff run signoff/qm_top.toml --only lock,design,bench
-	$(MAKE) place check-floorplan check-floorplan-bad LEVEL=qm_slice
-	signoff run signoff/qm_slice.toml --early build/qm_slice/3_place.odb
+	$(MAKE) -j 3 ci-slice-function ci-top-function ci-flow
+
+ci-slice-function:
+	signoff run signoff/qm_slice.toml --only lock,design,bench,mutants -j 4 --out build/ci/qm_slice
+
+ci-top-function:
+	signoff run signoff/qm_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/qm_top
+
+ci-flow:
+	$(MAKE) place check-setup check-floorplan check-floorplan-bad LEVEL=qm_slice
+	signoff run signoff/qm_slice.toml --early build/qm_slice/3_place.odb -j 4 --out build/ci/qm_slice.early
 	$(MAKE) synth LEVEL=qm_top
-	signoff run signoff/qm_top.toml --early build/qm_top/1_synth.v
+	signoff run signoff/qm_top.toml --early build/qm_top/1_synth.v -j 4 --out build/ci/qm_top.early
 
 # views for the level above, one corner a session
 views: place

@@ -5,5 +5,6 @@ source flow/scripts/open.tcl
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 write_db $build/3_place.odb

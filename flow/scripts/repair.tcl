@@ -23,4 +23,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 report_worst_slack -max
 report_tns
 
+# tie cells and buffers added here need their supply pins joined
+global_connect
+
 write_db $build/3_3_repair.odb
