@@ -6,6 +6,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 CONFIG := flow/$(LEVEL)/config.tcl
 SCRIPTS := flow/scripts
 OPENROAD := openroad -no_init -exit
+IMAGE_RESOLUTION ?= 0.2
 export LEVEL BUILD_DIR RTL_FILES
 
 OPEN_INPUTS := $(SCRIPTS)/open.tcl constraints/$(LEVEL).func.sdc
@@ -63,7 +64,7 @@ report: place
 	@grep -E "^(worst|tns|cells|Vt|utilization)" $(BUILD_DIR)/reports/3_place.txt
 
 image: place
-	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.2 $(OPENROAD) $(SCRIPTS)/save_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) $(OPENROAD) $(SCRIPTS)/save_image.tcl
 	convert runs/$(LEVEL)_placed.png -colors 16 -strip PNG8:runs/$(LEVEL)_placed.png
 
 check-floorplan: place

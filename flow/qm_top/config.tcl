@@ -14,7 +14,7 @@ set abc_delay_ps 1250
 set abc_load_ff 3.9
 
 # floorplan
-# eight 52.056 um slices at a 62.208 um pitch (10.152 um channels) behind a
+# eight 52.92 um slices at a 62.208 um pitch (9.29 um channels) behind a
 # 20.7 um west strip, a 17.3 um south strip and a 23.2 um north strip
 set core_width 511.704
 set core_height 251.1
@@ -46,7 +46,7 @@ set pin_groups [list \
 lassign $slice_origin row_x row_y
 for {set link 0} {$link < 8} {incr link} {
   set x [expr {0.432 * round(($row_x + $link * $slice_pitch) / 0.432)}]
-  lappend pin_groups bottom:$x-[expr {$x + 52.0}] egr${link}_*
+  lappend pin_groups bottom:$x-[expr {$x + 52.9}] egr${link}_*
 }
 # clock at the southwest corner, on an M5 track
 set clock_pin {M5 2.028 0}
