@@ -12,9 +12,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The bank models carry only a typical view, so every arc through them is
-# widened by a further 10% at both ends of the window.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_*]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_*]
+# widened by a further 10% at both ends of the window. The banks exist only
+# where the slices are read flat, as in sign-off; the flow's own sessions see
+# the slices as blocks whose views already hold the derate.
+set banks [get_lib_cells -quiet */fakeregfile_*]
+if {[llength $banks] > 0} {
+  set_timing_derate -cell_delay -early 0.90 $banks
+  set_timing_derate -cell_delay -late 1.10 $banks
+}
 
 # test mode
 # Shift: every flop takes its scan input and every clock gate is open.

@@ -42,9 +42,10 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
 [[inserted]]
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow stitches the chains after placement; the RTL declares the ports and ties the outputs low"
+reason = "the flow swaps in scan flops and stitches the chains after placement; the RTL declares the ports and ties the outputs low, and scan_en, which the RTL uses only on clock gates, now also selects every scan input"
 
 # Shift: the tester's pins settle within 40% of the 10 ns shift period.
 [[timing.port]]

@@ -51,6 +51,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow stitches the top's own chains after placement; the RTL declares the ports and ties the top's outputs low"
+reason = "the flow swaps in scan flops and stitches the top's own chains after placement; the RTL declares the ports and ties the top's outputs low, and scan_en now also selects every scan input"
