@@ -37,14 +37,29 @@ set egress_inputs [get_ports {egr*_deq_valid* egr*_deq_queue*}]
 set egress_outputs [get_ports {egr*_deq_ready* egr*_rsp_* egr*_enq_*}]
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
 set ring_outputs [get_ports {ring_in_ready ring_out_*}]
-set test_inputs [get_ports {scan_en scan_mode scan_in*}]
-set test_outputs [get_ports {scan_out*}]
+# Chain 3 and the last chain of each slice shift on cfg_clk.
+set ring_chains {3 10 17 24 31 38 45 52 59}
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 60} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend ring_scan_in [get_ports scan_in[$chain]]
+    lappend ring_scan_out [get_ports scan_out[$chain]]
+  } else {
+    lappend core_scan_in [get_ports scan_in[$chain]]
+    lappend core_scan_out [get_ports scan_out[$chain]]
+  }
+}
+set test_inputs [concat [get_ports {scan_en scan_mode}] $core_scan_in]
+set test_outputs $core_scan_out
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [concat $ingress_outputs]
 set_load 3 [concat $egress_outputs]
-set_load 4 [concat $ring_outputs $test_outputs]
+set_load 4 [concat $ring_outputs $test_outputs $ring_scan_out]
 
 # budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -69,11 +84,15 @@ set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 4500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
-# scan pins, timed against the core clock as a tester would drive them
+# scan pins, timed against the clock of their chain as a tester would drive them
 set_input_delay {*}$core -max 500 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 500 $test_outputs
 set_output_delay {*}$core -min 0 $test_outputs
+set_input_delay {*}$ring -max 4500 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 4500 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # asynchronous resets
 # rst_n and cfg_rst_n are asynchronous at the pins and enter only their

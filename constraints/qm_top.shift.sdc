@@ -36,10 +36,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival cfg_clk]
 
-set core_inputs [get_ports {ing*_req_valid* ing*_req_queue* egr*_deq_valid* egr*_deq_queue* rst_n scan_in*}]
-set core_outputs [get_ports {ing*_req_ready* ing*_rsp_* egr*_deq_ready* egr*_rsp_* egr*_enq_* scan_out*}]
-set ring_inputs [get_ports {ring_in_valid ring_in_data* cfg_rst_n}]
-set ring_outputs [get_ports {ring_in_ready ring_out_*}]
+# Chain 3 and the last chain of each slice shift on cfg_clk.
+set ring_chains {3 10 17 24 31 38 45 52 59}
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 60} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend ring_scan_in [get_ports scan_in[$chain]]
+    lappend ring_scan_out [get_ports scan_out[$chain]]
+  } else {
+    lappend core_scan_in [get_ports scan_in[$chain]]
+    lappend core_scan_out [get_ports scan_out[$chain]]
+  }
+}
+set core_inputs [concat [get_ports {ing*_req_valid* ing*_req_queue* egr*_deq_valid* egr*_deq_queue* rst_n}] $core_scan_in]
+set core_outputs [concat [get_ports {ing*_req_ready* ing*_rsp_* egr*_deq_ready* egr*_rsp_* egr*_enq_*}] $core_scan_out]
+set ring_inputs [concat [get_ports {ring_in_valid ring_in_data* cfg_rst_n}] $ring_scan_in]
+set ring_outputs [concat [get_ports {ring_in_ready ring_out_*}] $ring_scan_out]
 
 # tester timing: inputs settle within 40% of the shift period
 set_input_delay {*}$core -max 4000 $core_inputs

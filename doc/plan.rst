@@ -342,6 +342,40 @@ the reset pins drive the resets directly. The modes are ``func`` and
 ``shift`` (``scan_en`` and ``scan_mode`` high, ``clk`` and ``cfg_clk`` at
 10 ns).
 
+Sizes and margins
+-----------------
+
+The outline comes from the synthesis that runs 01 to 04 record.
+
+================================ =========================================================
+item                             derivation
+================================ =========================================================
+slice cells                      33,853 cells at ``PAGES`` = 1,536 (run 04): allocator
+                                 19,754, occupancy 10,069, the rest under 4,100
+slice area at 54%                4,074 um2 of logic, 31 um2 of clock gates, 265 um2 for
+                                 scan flops and 1,532 um2 of banks make 5,902 um2, so the
+                                 core needs 10,930 um2
+slice outline                    778 rows (210.06 um) tall, so 52.03 um wide, rounded to
+                                 51.84 um on the 0.432 um track grid (54.2%); with a
+                                 0.54 um margin the die is 52.92 x 211.14 um
+slice row                        a 62.208 um pitch leaves 9.29 um channels (limit 12 um)
+                                 and keeps each origin on the grid
+top outline                      eight slices behind a 20.7 um west strip, a 17.3 um south
+                                 strip and a 23.2 um north strip give 512.78 x 252.18 um
+                                 (2.03 to 1)
+core cycle                       1,250 ps less 35 ps of setup uncertainty leaves 1,215 ps;
+                                 5% late derate on cells and wires leaves about 1,157 ps of
+                                 nominal delay
+bank read                        218 ps clock to output in the typical view, 240 ps with
+                                 the 10% derate, 252 ps with OCV on top
+ingress ports                    650 ps outside leaves 565 ps from the pin to the skid
+                                 buffer register; 625 ps outside leaves 590 ps from the
+                                 lane response register to the pin
+egress ports                     480 ps and 500 ps outside leave 735 ps and 715 ps
+slice ports                      40% of the period outside on inputs and 60% on outputs,
+                                 since each faces a register of the top across the channel
+================================ =========================================================
+
 Floorplan
 ---------
 
