@@ -33,12 +33,14 @@ R5   serious    One toggle loaded every copy of the            Configuration reg
                                                                or while its core is in reset.
 R6   moderate   Frames sent during ``cfg_rst_n``, or before    ``ring_in_ready`` from a register in the top's bench ``ring_reset``
                 every slice left it, were silently dropped.    node, low until every node has left reset.
-R7   moderate   The address ``slice, page, cell`` ran past     Address ``(slice * PAGES + page) * 16 + cell``, every bench run checks each
-                the buffer for slices 4 to 7 and was not       with the slice base added per slot by the top. address against the model
-                dense at 1,536 or 2,560 pages.
-R8   serious    The per-word bitmap update may push the slice  The allocator is synthesized alone first,      first synthesis, recorded in
-                to 33,000 to 44,000 cells, past its outline.   ``PAGES`` is then set, and the outline is      runs/
-                                                               derived from the first full synthesis.
+R7   moderate   The address ``slice, page, cell`` ran past     The address is                                 every bench run checks each
+                the buffer for slices 4 to 7 and was not       ``(slice * PAGES + page) * 16 + cell``, with   address against the model,
+                dense at 1,536 or 2,560 pages.                 the slice base added per slot by the top.      at ``PAGES`` 1,536 only (the
+                                                                                                              bench may not override
+                                                                                                              parameters; no run at 2,560)
+R8   serious    The per-word bitmap update may push the slice  The allocator is synthesized alone first,      run 01 (34,672 cells at 2,048
+                to 33,000 to 44,000 cells, past its outline.   ``PAGES`` is then set, and the outline is      pages, so ``PAGES`` is 1,536)
+                                                               derived from the first full synthesis.         and run 04 (outline)
 R9   moderate   With each bump a single feed point the top's   The split is 0.5% in the slice and 2.5% in the ``signoff run`` ir at both
                 grid reads about 2.2% of drop, over a 2.0%     top, and each bump is entered as points along  levels (not yet run)
                 share.                                         the straps under its pad.

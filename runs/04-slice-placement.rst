@@ -71,7 +71,7 @@ Run A. Global placement's timing-driven repair buffered ``scan_en``, which
 reaches every scan flop and clock gate, as a chain of 40 ``load_slew``
 buffers, 2.3 ns long. The flow now sets a fanout limit of 16 of its own, and
 ``scan_en`` then has 157 ps to spare. Under it lay the allocation loop at
-2.88 ns, which run 02 took back in RTL.
+2.88 ns, which runs 02 and 03 took back in RTL.
 
 Run B. The worst path started at the ``rst_n`` port, whose synchronous reset
 reached the word summaries through their logic (-400 ps after global

@@ -3,7 +3,7 @@ Top level placement on the slice views
 
 This run places ``qm_top`` with ``make report LEVEL=qm_top``. The eight slices
 are hard blocks, read from the abstract and the slow Liberty view that ``make
-views LEVEL=qm_slice`` wrote from the placed slice of run D (04). Those views
+views LEVEL=qm_slice`` wrote from the placed slice of run 04 D. Those views
 have ideal clocks inside the slice, so every figure here is an estimate until
 the slice has its clock tree.
 

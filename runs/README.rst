@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the SS corner with 5%
+OCV, the 10% bank derate and 35 ps of setup uncertainty. Every figure that
+passes through a bank rests on the typical-only bank models and is an
+estimate. Placed figures use placement parasitics and ideal clocks.
+
+=== ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
+run level                    commit     stage reached           WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area
+=== ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
+01  ``qm_slice``             86770b0    synthesis, unplaced     -460      --        --        --       --    34,672 cells at 2,048 pages,
+                                                                                                             27,394 at 1,536
+02  ``qm_slice``             f6a68a4    synthesis, unplaced     -40 LVT   --        --        --       --    30,659 cells
+03  ``qm_slice``             795f956    synthesis, unplaced     +25 LVT   0         --        --       --    31,055 cells
+04  ``qm_slice``             795f956    detailed placement      +5.6      0         +11.1     --       --    34,171 cells, core 10,890 um2,
+                                                                                                             55.0%
+05  ``qm_top``               4dd5b7a    detailed placement      -34.3     -749.9    +29.7     --       --    18,047 cells, die 129,313 um2
+=== ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
+
+Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
+that shift paths get hold repair. With ``scan_en`` and ``scan_mode`` held at
+their functional values, as sign-off holds them, the top's worst setup slack
+is +18.2 ps. Nothing has been routed yet, so overflow and DRC have no figure.
+
+Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
+``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``.
+The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``.

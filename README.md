@@ -1,0 +1,90 @@
+# Impatiens-QM
+
+Impatiens-QM is the shared-buffer queue manager of a 25.6 Tb/s switch. It keeps
+512 egress queues as rings of 4 KB pages in the external packet buffer, gives
+every admitted ingress cell a 19-bit cell address and every egress dequeue the
+address to read, and moves 16 enqueues and 16 dequeues per cycle at 800 MHz.
+It is built in ASAP7 as eight hard slices (`qm_slice`, 1,536 pages each) under
+a top level (`qm_top`). The specification is `doc/plan.rst`, the ports and
+registers are in `doc/interface.rst`.
+
+![qm_top after placement](runs/qm_top_placed.png)
+
+**Status: not signed off.** Both levels are synthesized, scan-inserted and
+placed at full size on the designed floorplan; clock trees, routing and GDS are
+not built yet, so no whole `signoff run` has been made. The RTL is not frozen.
+Every open item is listed in `signoff/pending`. Figures come from commit
+285b54e unless a run says otherwise.
+
+## Targets and results
+
+Slack is at SS 0.63 V 100 C with 5% OCV, the 10% bank derate and 35 ps of
+setup uncertainty, on placement parasitics with ideal clocks. Figures through
+the banks rest on typical-only models and are estimates.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock | 1.25 ns, setup slack >= 0 | slice +5.6 ps, top +18.2 ps (placed, ideal clocks) | runs 04, 05 |
+| hold | >= 0 at SS and FF | slice +11.1 ps, top +29.7 ps (SS only, placed) | runs 04, 05 |
+| enqueue throughput | 16,000 cells per 1,000 cycles | 16,000 | `signoff` bench, run `test=workload` |
+| dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 | `signoff` bench, run `test=workload` |
+| latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | `signoff` bench, run `test=workload` |
+| slice utilization | 54% | 54.2% outline, 55.0% placed | run 04 |
+| channels between slices | at most 12 um | 9.29 um | run 05 |
+| SLVT share | at most 25% of cells | slice 0%, top 0.2% | runs 04, 05 |
+| slice cells | 50,000 (75,000 synthesized) | 33,853 synthesized | run 04 |
+| top's own cells | 28,000 (42,000 synthesized) | 16,266 synthesized | run 05 |
+| outline | about 2:1 | die 512.78 x 252.18 um | run 05 |
+| clock skew, insertion delay | 100 ps, 595 ps mean | not measured: no clock tree yet | -- |
+| static IR drop | 0.5% slice, 2.5% top | not measured: no routed grid yet | -- |
+| port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; `signoff --early` passes sdc and constrained at both levels | runs 04, 05 |
+| DRC, LVS | none beyond a stock block's | not run: no GDS yet | -- |
+
+The bench's functional checks (`signoff run --only lock,design,bench,mutants`)
+pass at both levels: 12 runs, 9.7 s of RTL simulation, mutants 27 of 30 and 18
+of 20 in control logic at the top.
+
+## Tools
+
+The project needs the installed `signoff` command (sign-off is only what it
+calls SIGNOFF PASS), OpenROAD with OpenSTA, Yosys, Verilator, Icarus Verilog,
+KLayout, the ORFS ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and, for
+`make model` only, Debian's `rumur`, which the target installs when missing.
+
+## Test command
+
+    make ci
+
+This is what `.ci/run` calls. It runs, in three lanes side by side: `signoff
+run --only lock,design,bench,mutants` on both levels; the slice from RTL
+through placement with the placed-design check (`make check-setup`), the
+floorplan and scan check (`make check-floorplan`) and its failing case; and
+`signoff run --early` on the placed slice and on the top's netlist.
+
+## Building
+
+| command | result |
+|---|---|
+| `make place LEVEL=qm_slice` | `build/qm_slice/3_place.odb`, each stage's database beside it |
+| `make views LEVEL=qm_slice` | slice abstract and Liberty views for the top |
+| `make place LEVEL=qm_top` | `build/qm_top/3_place.odb` |
+| `make report LEVEL=...` | placed timing, cells, Vt split and utilization |
+| `make model` | the Murphi models of the slice (outside CI) |
+
+A stage runs again only when the content of its inputs changes. `build/` may
+be a link to a folder elsewhere; it is never committed.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | Verilog, one module per file; `rtl/macros/` holds the bank models |
+| `tb/` | reference model and top-level testbench |
+| `model/` | Murphi models and their make fragment |
+| `constraints/` | SDC by level and mode |
+| `flow/` | stage scripts and per-level settings |
+| `scripts/` | the floorplan and scan check |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, review table, model page |
+| `runs/` | run table, run records and pictures |
+| `tests/cases/` | inputs the project's own checks use |
