@@ -108,3 +108,14 @@ passing.
 
 Not yet checked: clock tree, routing, extracted parasitics, the fast corner
 and hold with a real tree.
+
+Room for the reserved minimum
+-----------------------------
+
+The reserved-minimum change will add a 4-bit register, its ring decode and a
+compare beside admission. In run D the admission registers sit at y = 193 to
+196 um and the ring node at y = 203 to 210 um, both at the north end near the
+enqueue pins, and the boxes that hold them are 48% and 53% full (an OpenROAD
+query of the placed database). That leaves about 140 um2 free around them,
+against the 30 um2 or so that 250 cells need at the slice's mean of 0.12 um2 a cell. The chains hold about 595 flops
+each against a limit of about 1,200, so new flops can join them.
