@@ -52,7 +52,8 @@ for {set chain 0} {$chain < 60} {incr chain} {
     lappend core_scan_out [get_ports scan_out[$chain]]
   }
 }
-set test_inputs [concat [get_ports {scan_en scan_mode}] $core_scan_in]
+set test_controls [get_ports {scan_en scan_mode}]
+set test_inputs $core_scan_in
 set test_outputs $core_scan_out
 
 # drivers and loads
@@ -85,6 +86,12 @@ set_output_delay {*}$ring -max 4500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # scan pins, timed against the clock of their chain as a tester would drive them
+# The scan controls change only between patterns, with the clock stopped, and
+# sign-off holds them here. The flow times them so that shift paths get hold
+# repair, and gives them an early arrival so that their spread across the die
+# is not mistaken for a functional path.
+set_input_delay {*}$core -max 100 $test_controls
+set_input_delay {*}$core -min 0 $test_controls
 set_input_delay {*}$core -max 500 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_output_delay {*}$core -max 500 $test_outputs

@@ -42,3 +42,29 @@ in the north half and 510 in the south half.
 
 Not yet checked: the top's clock trunk, routing, the grid above M7 and its
 drop, and flat timing with both levels.
+
+Second run: scan controls and cfg_clk chains
+--------------------------------------------
+
+The first run's misses came from ``scan_en`` at a 500 ps input budget, spread
+over 290 ps of buffers to the far slices, against the 456 ps setup of each
+slice's own ``scan_en`` tree. Once the SDC also timed the nine ``cfg_clk``
+chains' scan pins against ``cfg_clk`` (the early sign-off run had flagged
+them as held by a maximum delay alone), the same path read -70.3 ps. The scan
+controls change only between patterns, with the clock stopped, and sign-off
+holds them in functional mode, so the SDC now gives them a 100 ps arrival in
+the flow and keeps the 500 ps budget for the scan data pins.
+
+::
+
+  worst setup slack: 8.0 ps
+  worst hold slack: 29.7 ps
+  tns setup: 0.0 ps
+  cells: 18041
+  utilization: 71.7% (cells 2801 um2, banks 89388 um2, core 128489 um2)
+
+The figures are the same with the scan controls held, as sign-off holds
+them. The worst path is now the core reset: one distribution register drives
+all eight slices' ``rst_n`` pins through 520 ps of buffers to ``u_slice7``.
+A copy of the register beside each slice would remove that, at the cost of
+keeping the copies apart in synthesis; it was not done yet.

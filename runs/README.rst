@@ -16,12 +16,13 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
 04  ``qm_slice``             795f956    detailed placement      +5.6      0         +11.1     --       --    34,171 cells, core 10,890 um2,
                                                                                                              55.0%
 05  ``qm_top``               4dd5b7a    detailed placement      -34.3     -749.9    +29.7     --       --    18,047 cells, die 129,313 um2
+05b ``qm_top``               see text   detailed placement      +8.0      0         +29.7     --       --    18,041 cells, die 129,313 um2
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
-that shift paths get hold repair. With ``scan_en`` and ``scan_mode`` held at
-their functional values, as sign-off holds them, the top's worst setup slack
-is +18.2 ps. Nothing has been routed yet, so overflow and DRC have no figure.
+that shift paths get hold repair; with the scan controls held, as sign-off
+holds them, it was +18.2 ps. Run 05b gives the scan controls an early arrival
+and reads +8.0 ps either way. Nothing has been routed yet, so overflow and DRC have no figure.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``.

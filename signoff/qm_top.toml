@@ -30,6 +30,24 @@ lef = "build/qm_slice/views/qm_slice.lef"
 gds = "build/qm_slice/6_final.gds"
 lib = { slow = "build/qm_slice/views/qm_slice_slow.lib", fast = "build/qm_slice/views/qm_slice_fast.lib", typical = "build/qm_slice/views/qm_slice_typical.lib" }
 
+# The scan controls change only between patterns and are held in functional
+# mode; the flow times them with an early arrival.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_mode"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Scan, mode and reset pins in functional mode: the scan pins are timed
 # against clk as a tester drives them; the resets are asynchronous and bounded
 # by their own maximum delays.

@@ -24,8 +24,8 @@ the banks rest on typical-only models and are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 | slice +5.6 ps, top +18.2 ps (placed, ideal clocks) | runs 04, 05 |
-| hold | >= 0 at SS and FF | slice +11.1 ps, top +29.7 ps (SS only, placed) | runs 04, 05 |
+| core clock | 1.25 ns, setup slack >= 0 | slice +5.6 ps, top +8.0 ps (placed, ideal clocks) | runs 04, 05b |
+| hold | >= 0 at SS and FF | slice +11.1 ps, top +29.7 ps (SS only, placed) | runs 04, 05b |
 | enqueue throughput | 16,000 cells per 1,000 cycles | 16,000 | `signoff` bench, run `test=workload` |
 | dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 | `signoff` bench, run `test=workload` |
 | latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | `signoff` bench, run `test=workload` |
