@@ -16,7 +16,7 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
 04  ``qm_slice``             795f956    detailed placement      +5.6      0         +11.1     --       --    34,171 cells, core 10,890 um2,
                                                                                                              55.0%
 05  ``qm_top``               4dd5b7a    detailed placement      -34.3     -749.9    +29.7     --       --    18,047 cells, die 129,313 um2
-05b ``qm_top``               see text   detailed placement      +8.0      0         +29.7     --       --    18,041 cells, die 129,313 um2
+05b ``qm_top``               d304fe0    detailed placement      +8.0      0         +29.7     --       --    18,041 cells, die 129,313 um2
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so

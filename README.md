@@ -14,7 +14,7 @@ registers are in `doc/interface.rst`.
 placed at full size on the designed floorplan; clock trees, routing and GDS are
 not built yet, so no whole `signoff run` has been made. The RTL is not frozen.
 Every open item is listed in `signoff/pending`. Figures come from commit
-285b54e unless a run says otherwise.
+d304fe0 unless a run says otherwise.
 
 ## Targets and results
 
