@@ -41,7 +41,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place report views check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-flow clean
+.PHONY: synth floorplan place cts clock-report report views check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-flow clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl,synthesis)
@@ -58,6 +58,16 @@ place: floorplan
 	$(call stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb $(SCRIPTS)/scan_stitch.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_2_scan_stitch.odb,$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl,scan)
 	$(call stage,3_3_repair,$(BUILD_DIR)/3_2_scan_stitch.odb $(SCRIPTS)/repair.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_3_repair.odb,$(OPENROAD) $(SCRIPTS)/repair.tcl,placement)
 	$(call stage,3_4_detail_place,$(BUILD_DIR)/3_3_repair.odb $(SCRIPTS)/detail_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_place.odb,$(OPENROAD) $(SCRIPTS)/detail_place.tcl,placement)
+
+cts: place
+	$(call stage,4_cts,$(BUILD_DIR)/3_place.odb $(SCRIPTS)/cts.tcl $(OPEN_INPUTS),$(BUILD_DIR)/4_cts.odb,$(OPENROAD) $(SCRIPTS)/cts.tcl,placement cts)
+
+# clock latency, skew and slack after the tree, slow and fast corners in
+# sessions of their own
+clock-report: cts
+	$(call stage,4_cts_report_SS,$(BUILD_DIR)/4_cts.odb $(SCRIPTS)/clock_report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/4_cts_SS.txt,STAGE=4_cts CORNER=SS $(OPENROAD) $(SCRIPTS)/clock_report.tcl,placement cts)
+	$(call stage,4_cts_report_FF,$(BUILD_DIR)/4_cts.odb $(SCRIPTS)/clock_report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/4_cts_FF.txt,STAGE=4_cts CORNER=FF $(OPENROAD) $(SCRIPTS)/clock_report.tcl,placement cts)
+	@grep -E "^(clk|cfg_clk|worst|tns)" $(BUILD_DIR)/reports/4_cts_SS.txt $(BUILD_DIR)/reports/4_cts_FF.txt
 
 report: place
 	$(call stage,3_report,$(BUILD_DIR)/3_place.odb $(SCRIPTS)/report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/3_place.txt,$(OPENROAD) $(SCRIPTS)/report.tcl,placement)

@@ -61,3 +61,10 @@ set repair_moves sizeup,swap,vt_swap,buffer
 # chains as clock port, first chain, number of chains
 set scan_chains {clk 0 6 cfg_clk 6 1}
 set scan_band_height 5.4
+
+# cts
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set bank_clock_buffer BUFx8_ASAP7_75t_L
+set hold_margin 20
