@@ -696,6 +696,152 @@ module qm_tb;
     end
   endtask
 
+  // Slice 0 page held at the head offset 0 of some queue, or -1
+  function automatic int queue_with_head(int page);
+    for (int i = 0; i < 32; i++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        int q;
+        int slot;
+        q = queue_of(0, parity, i);
+        slot = model.never_deq[q] ? 0 : model.head_slot[q];
+        if (model.held[q] > 0 && model.ring_page[q][slot] == page && (model.never_deq[q] || model.head_offset[q] == 0))
+          return q;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Slice 0 must be full. For every pair of neighbouring pages (x, x + 1) of
+  // one bitmap word, exactly those two are freed and then granted to both
+  // lanes in one cycle, so every node of the word's search tree sees its
+  // two lowest free pages split between its halves. Page x comes back from
+  // the odd sink queue, which holds it alone, and x + 1 from whichever queue
+  // has it at its head.
+  task automatic walk_word_pairs(int word, int even_sink, int odd_sink);
+    int base;
+    base = word * 32;
+    for (int x = 0; x < 31; x++) begin
+      int source;
+      int count;
+      source = queue_with_head(base + x + 1);
+      require(source >= 0, $sformatf("page %0d at a queue head", base + x + 1));
+      if (source < 0)
+        return;
+      if (x == 0) begin
+        count = queue_with_head(base);
+        require(count >= 0, $sformatf("page %0d at a queue head", base));
+        if (count < 0)
+          return;
+        for (int i = 0; i < 16; i++)
+          script_deq(i, count);
+      end
+      else begin
+        for (int i = 0; i < 16; i++)
+          script_deq(i, odd_sink);
+      end
+      for (int i = 0; i < 16; i++)
+        script_deq(i + (source % 2 == 1 ? 16 : 0), source);
+      script_run();
+      drain();
+      require(model.free_count[0] == 2, $sformatf("pages %0d and %0d alone free", base + x, base + x + 1));
+      script_enq(0, 0, even_sink);
+      script_enq(0, 1, odd_sink);
+      for (int i = 1; i < 16; i++) begin
+        script_enq(i, 0, even_sink);
+        script_enq(i, 1, odd_sink);
+      end
+      script_run();
+      drain();
+    end
+  endtask
+
+  // Every queue of every slot empties, and each slice's free count is read
+  task automatic drain_all();
+    int index [16];
+    int left [16];
+    bit busy;
+    for (int k = 0; k < 16; k++) begin
+      index[k] = 0;
+      left[k] = model.cells[queue_of(k / 2, k % 2, 0)];
+    end
+    busy = 1;
+    while (busy) begin
+      busy = 0;
+      for (int k = 0; k < 16; k++) begin
+        while (left[k] == 0 && index[k] < 31) begin
+          index[k]++;
+          left[k] = model.cells[queue_of(k / 2, k % 2, index[k])];
+        end
+        if (left[k] > 0) begin
+          busy = 1;
+          if (offer_deq(k, index[k]))
+            left[k]--;
+        end
+      end
+      next_cycle();
+    end
+    drain();
+    ring_read_all(4);
+  endtask
+
+  // Each slot takes its queues one at a time to 32 pages with the tail page
+  // full, offers two cells more that the ring must drop, and drains the
+  // queue while the next one fills
+  task automatic fill_every_ring();
+    int index [16];
+    int left [16];
+    int drops_then;
+    int drain_index [16][$];
+    int drain_left [16][$];
+    bit busy;
+    drops_then = model.count_drop_ring;
+    for (int l = 0; l < 16; l++) begin
+      index[l] = 0;
+      left[l] = -1;
+    end
+    busy = 1;
+    while (busy) begin
+      busy = 0;
+      for (int l = 0; l < 16; l++) begin
+        int q;
+        if (index[l] < 32) begin
+          busy = 1;
+          q = queue_of(l / 2, l % 2, index[l]);
+          if (left[l] < 0) begin
+            if (model.held[q] == 0)
+              left[l] = 512;
+            else
+              left[l] = (32 - model.held[q]) * 16 + 15 - model.tail_offset[q];
+            drain_index[l].push_back(index[l]);
+            drain_left[l].push_back(model.cells[q] + left[l]);
+            left[l] += 2;
+          end
+          if (offer_enq(l, q)) begin
+            left[l]--;
+            if (left[l] == 0) begin
+              index[l]++;
+              left[l] = -1;
+            end
+          end
+        end
+        if (drain_index[l].size() > 1 || (drain_index[l].size() == 1 && index[l] == 32)) begin
+          busy = 1;
+          if (offer_deq(l, drain_index[l][0])) begin
+            drain_left[l][0]--;
+            if (drain_left[l][0] == 0) begin
+              void'(drain_index[l].pop_front());
+              void'(drain_left[l].pop_front());
+            end
+          end
+        end
+      end
+      next_cycle();
+    end
+    drain();
+    require(model.count_drop_ring - drops_then >= 2 * 512, "a ring drop at 32 pages on every queue");
+    ring_read_all(4);
+  endtask
+
   task automatic test_full();
     bit [15:0] value;
     bit [29:0] frames [$];
@@ -712,7 +858,7 @@ module qm_tb;
         for (int r = 0; r < 4; r++) begin
           frames.delete();
           for (int n = 1; n <= 8; n++)
-            frames.push_back(frame_of(1, n, r, (r == 1 && n > 1) ? 16'hff00 : 16'hffff));
+            frames.push_back(frame_of(1, n, r, (r == 1 && n > 1) ? 16'hff00 : (r == 2 ? 16'hff33 : 16'hffff)));
           ring_batch(frames);
         end
       end
@@ -732,6 +878,8 @@ module qm_tb;
       require(model.free_count[0] == 0, "slice 0 out of pages");
     ring_read_all(4);
     ring_read_all(0);
+    if (model.pages <= 2048)
+      walk_word_pairs(34, queue_of(0, 0, 30), queue_of(0, 1, 30));
 
     // one free page elsewhere, so the threshold lets slice 0 through
     for (int i = 0; i < 16; i++) begin
@@ -806,6 +954,9 @@ module qm_tb;
         void'(offer_deq(k, i));
       next_cycle();
     end
+    drain();
+    drain_all();
+    fill_every_ring();
     finish_test();
   endtask
 
