@@ -1,7 +1,9 @@
 # Impatiens-QM implementation flow (make place LEVEL=qm_slice, and so on)
 
 LEVEL ?= qm_slice
-BUILD_DIR ?= build/$(LEVEL)
+# Set from LEVEL every time, so that a nested make for another level does not
+# inherit the exported folder of its parent.
+BUILD_DIR := build/$(LEVEL)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 CONFIG := flow/$(LEVEL)/config.tcl
 SCRIPTS := flow/scripts
@@ -41,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts clock-report report views check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-flow clean
+.PHONY: synth floorplan place cts route final clock-report route-report report views check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-flow clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl,synthesis)
@@ -62,12 +64,24 @@ place: floorplan
 cts: place
 	$(call stage,4_cts,$(BUILD_DIR)/3_place.odb $(SCRIPTS)/cts.tcl $(OPEN_INPUTS),$(BUILD_DIR)/4_cts.odb,$(OPENROAD) $(SCRIPTS)/cts.tcl,placement cts)
 
+route: cts
+	$(call stage,5_1_grt,$(BUILD_DIR)/4_cts.odb $(SCRIPTS)/global_route.tcl $(OPEN_INPUTS),$(BUILD_DIR)/5_1_grt.odb,$(OPENROAD) $(SCRIPTS)/global_route.tcl,placement cts routing)
+	$(call stage,5_2_route,$(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl $(OPEN_INPUTS),$(BUILD_DIR)/5_route.odb,$(OPENROAD) $(SCRIPTS)/detail_route.tcl,placement cts routing)
+
+final: route
+	$(call stage,6_final,$(BUILD_DIR)/5_route.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/stream_gds.py $(OPEN_INPUTS),$(BUILD_DIR)/6_final.gds,$(OPENROAD) $(SCRIPTS)/final.tcl,final)
+
 # clock latency, skew and slack after the tree, slow and fast corners in
 # sessions of their own
 clock-report: cts
 	$(call stage,4_cts_report_SS,$(BUILD_DIR)/4_cts.odb $(SCRIPTS)/clock_report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/4_cts_SS.txt,STAGE=4_cts CORNER=SS $(OPENROAD) $(SCRIPTS)/clock_report.tcl,placement cts)
 	$(call stage,4_cts_report_FF,$(BUILD_DIR)/4_cts.odb $(SCRIPTS)/clock_report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/4_cts_FF.txt,STAGE=4_cts CORNER=FF $(OPENROAD) $(SCRIPTS)/clock_report.tcl,placement cts)
 	@grep -E "^(clk|cfg_clk|worst|tns)" $(BUILD_DIR)/reports/4_cts_SS.txt $(BUILD_DIR)/reports/4_cts_FF.txt
+
+route-report: route
+	$(call stage,5_route_report_SS,$(BUILD_DIR)/5_route.odb $(SCRIPTS)/clock_report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/5_route_SS.txt,STAGE=5_route CORNER=SS $(OPENROAD) $(SCRIPTS)/clock_report.tcl,placement cts)
+	$(call stage,5_route_report_FF,$(BUILD_DIR)/5_route.odb $(SCRIPTS)/clock_report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/5_route_FF.txt,STAGE=5_route CORNER=FF $(OPENROAD) $(SCRIPTS)/clock_report.tcl,placement cts)
+	@grep -E "^(clk|cfg_clk|worst|tns)" $(BUILD_DIR)/reports/5_route_SS.txt $(BUILD_DIR)/reports/5_route_FF.txt
 
 report: place
 	$(call stage,3_report,$(BUILD_DIR)/3_place.odb $(SCRIPTS)/report.tcl $(OPEN_INPUTS),$(BUILD_DIR)/reports/3_place.txt,$(OPENROAD) $(SCRIPTS)/report.tcl,placement)
