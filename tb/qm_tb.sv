@@ -785,16 +785,19 @@ module qm_tb;
   endtask
 
   // Each slot takes its queues one at a time to 32 pages with the tail page
-  // full, offers two cells more that the ring must drop, and drains the
-  // queue while the next one fills
+  // full and offers two cells more that the ring must drop. A queue is
+  // drained only once about 1,300 pages of its slice are held, so the grants
+  // run up through most of the bitmap after drain_all has freed it.
   task automatic fill_every_ring();
     int index [16];
     int left [16];
     int drops_then;
+    int lag;
     int drain_index [16][$];
     int drain_left [16][$];
     bit busy;
     drops_then = model.count_drop_ring;
+    lag = model.pages / 64 - 4;
     for (int l = 0; l < 16; l++) begin
       index[l] = 0;
       left[l] = -1;
@@ -824,7 +827,7 @@ module qm_tb;
             end
           end
         end
-        if (drain_index[l].size() > 1 || (drain_index[l].size() == 1 && index[l] == 32)) begin
+        if (drain_index[l].size() > lag) begin
           busy = 1;
           if (offer_deq(l, drain_index[l][0])) begin
             drain_left[l][0]--;
@@ -851,8 +854,10 @@ module qm_tb;
     start_up();
 
     // Code 15 everywhere except classes 4 and 5 of slices 1 to 7, at code 0,
-    // so that slice 0 can run out of pages. The writes overlap the start of
-    // the fill, where the total is far above any threshold.
+    // so that slice 0 can run out of pages. Classes 8 and 9 take code 3, whose
+    // threshold (total >> 5) stays above 32 while queues 20 fill late in the
+    // fill, where code 2 would drop them. The writes overlap the start of the
+    // fill, where the total is far above any threshold.
     fork
       begin
         for (int r = 0; r < 4; r++) begin
