@@ -68,3 +68,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set bank_clock_buffer BUFx8_ASAP7_75t_L
 set hold_margin 20
+
+# routing
+set clock_bottom_layer M4
+set route_iterations 64
