@@ -43,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route clock-report route-report report views check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-flow clean
+.PHONY: synth floorplan place cts route final clock-report route-report report views check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-flow clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl,synthesis)
@@ -67,6 +67,9 @@ cts: place
 route: cts
 	$(call stage,5_1_grt,$(BUILD_DIR)/4_cts.odb $(SCRIPTS)/global_route.tcl $(OPEN_INPUTS),$(BUILD_DIR)/5_1_grt.odb,$(OPENROAD) $(SCRIPTS)/global_route.tcl,placement cts routing)
 	$(call stage,5_2_route,$(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl $(OPEN_INPUTS),$(BUILD_DIR)/5_route.odb,$(OPENROAD) $(SCRIPTS)/detail_route.tcl,placement cts routing)
+
+final: route
+	$(call stage,6_final,$(BUILD_DIR)/5_route.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/stream_gds.py $(OPEN_INPUTS),$(BUILD_DIR)/6_final.gds,$(OPENROAD) $(SCRIPTS)/final.tcl,final)
 
 # clock latency, skew and slack after the tree, slow and fast corners in
 # sessions of their own

@@ -72,3 +72,6 @@ set hold_margin 20
 # routing
 set clock_bottom_layer M4
 set route_iterations 64
+
+# final
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
