@@ -41,8 +41,14 @@ the banks rest on typical-only models and are estimates.
 | DRC, LVS | none beyond a stock block's | not run: no GDS yet | -- |
 
 The bench's functional checks (`signoff run --only lock,design,bench,mutants`)
-pass at both levels: 12 runs, 9.7 s of RTL simulation, mutants 27 of 30 and 18
-of 20 in control logic at the top.
+pass at both levels with 12 runs and about 10 s of RTL simulation (CI run on
+commit 5326548). On commit ec1705c the slice's mutants are 30 of 30 and 20 of
+20 in control logic. The top's are above the bars with five survivors that no
+test answers yet: the allocator's word prefix (`qm_alloc_search.v:33`), entry
+0 of a ring-slot cache (`qm_slot_cache.v:61`), a head bank's write enable held
+on (`qm_sram_32x46.v:13`), a head cache's valid bit after reset
+(`qm_state_cache.v:39`) and a ring node's handshake phase
+(`qm_ring_node.v:130`).
 
 ## Tools
 
