@@ -17,13 +17,20 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              55.0%
 05  ``qm_top``               4dd5b7a    detailed placement      -34.3     -749.9    +29.7     --       --    18,047 cells, die 129,313 um2
 05b ``qm_top``               d304fe0    detailed placement      +8.0      0         +29.7     --       --    18,041 cells, die 129,313 um2
+06  ``qm_slice``             af746a6    clock tree              +2.3      0         +18.0     --       --    clk mean 270.6 ps, spread 42.6 ps;
+                                                                                                             FF hold -31.1 ps
+07  ``qm_slice``             0ba94ac    global route            -36.1     -1,068    +14.8     0        --    detailed route stopped at 2,375
+                                                                                                             markers in its third pass
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
 that shift paths get hold repair; with the scan controls held, as sign-off
 holds them, it was +18.2 ps. Run 05b gives the scan controls an early arrival
-and reads +8.0 ps either way. Nothing has been routed yet, so overflow and DRC have no figure.
+and reads +8.0 ps either way. Runs 06 and 07 use propagated clocks; run 07's
+worst path starts at the free ``scan_en``. No database has been routed to the
+end, so DRC has no figure yet.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
-``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``.
+``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
+``06-slice-clock-tree.rst``, ``07-slice-route.rst``.
 The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``.

@@ -11,8 +11,10 @@ registers are in `doc/interface.rst`.
 ![qm_top after placement](runs/qm_top_placed.png)
 
 **Status: not signed off.** Both levels are synthesized, scan-inserted and
-placed at full size on the designed floorplan; clock trees, routing and GDS are
-not built yet, so no whole `signoff run` has been made. The RTL is not frozen.
+placed at full size on the designed floorplan. The slice also has its clock
+trees (run 06) and a global route without overflow (run 07); its detailed
+route, the top's clock trunk and routing, and the GDS are not built yet, so no
+whole `signoff run` has been made. The RTL is not frozen.
 Every open item is listed in `signoff/pending`. Figures come from commit
 d304fe0 unless a run says otherwise.
 
@@ -25,7 +27,7 @@ the banks rest on typical-only models and are estimates.
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock | 1.25 ns, setup slack >= 0 | slice +5.6 ps, top +8.0 ps (placed, ideal clocks) | runs 04, 05b |
-| hold | >= 0 at SS and FF | slice +11.1 ps, top +29.7 ps (SS only, placed) | runs 04, 05b |
+| hold | >= 0 at SS and FF | placed at SS: slice +11.1 ps, top +29.7 ps; slice with its clock tree: +18.0 ps at SS, -31.1 ps at FF on the bank inputs | runs 04, 05b, 06 |
 | enqueue throughput | 16,000 cells per 1,000 cycles | 16,000 | `signoff` bench, run `test=workload` |
 | dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 | `signoff` bench, run `test=workload` |
 | latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | `signoff` bench, run `test=workload` |
@@ -35,7 +37,7 @@ the banks rest on typical-only models and are estimates.
 | slice cells | 50,000 (75,000 synthesized) | 33,853 synthesized | run 04 |
 | top's own cells | 28,000 (42,000 synthesized) | 16,266 synthesized | run 05 |
 | outline | about 2:1 | die 512.78 x 252.18 um | run 05 |
-| clock skew, insertion delay | 100 ps, 595 ps mean | not measured: no clock tree yet | -- |
+| clock skew, insertion delay | 100 ps, 595 ps mean | slice alone: 42.6 ps spread, 270.6 ps mean at SS; the top's trunk is not built | run 06 |
 | static IR drop | 0.5% slice, 2.5% top | not measured: no routed grid yet | -- |
 | port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; `signoff --early` passes sdc and constrained at both levels | runs 04, 05 |
 | DRC, LVS | none beyond a stock block's | not run: no GDS yet | -- |
