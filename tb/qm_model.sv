@@ -250,7 +250,7 @@ package qm_model;
       end
     endfunction
 
-    // Queue number helpers
+    // Queue number functions
     function int queue_of(int slice, int parity, int index);
       return slice * 64 + index * 2 + parity;
     endfunction

@@ -287,7 +287,7 @@ module qm_tb;
     $finish;
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
 
   function automatic int unsigned random_next();
     random_state ^= random_state << 13;
