@@ -51,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final clock-report route-report report views image-routed check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-slice-eco-function ci-top-eco-function ci-flow signoff signoff-slice signoff-top own-checks clean
+.PHONY: synth floorplan place cts route final clock-report route-report report views image-routed check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-slice-eco-function ci-top-eco-function ci-flow signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks own-checks-eco clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl,synthesis)
@@ -157,7 +157,9 @@ views: final
 signoff:
 	$(MAKE) views LEVEL=qm_slice
 	$(MAKE) views LEVEL=qm_top
-	$(MAKE) -k signoff-slice signoff-top own-checks
+	$(MAKE) eco-layout
+	$(MAKE) eco-synth eco-top
+	$(MAKE) -k signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks own-checks-eco
 
 signoff-slice:
 	signoff run signoff/qm_slice.toml -j 6
@@ -165,7 +167,25 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/qm_top.toml -j 6
 
+# The top's runs read their slice's report, so each slice runs first (the
+# order of the list in the signoff target).
+signoff-slice-eco:
+	signoff run signoff/qm_slice_eco.toml -j 6
+
+signoff-top-eco:
+	signoff run signoff/qm_top_eco.toml -j 6
+
 own-checks: own-sim-checks own-sim-checks-bad own-sta-checks own-sta-checks-bad
+
+# The same checks on the reserved-minimum revision, and its change report
+own-checks-eco:
+	@status=0; \
+	$(MAKE) scan-shift LEVEL=qm_slice SCAN_NETLIST=build/qm_slice_eco/6_final.v CHECKS_SIM=build/checks_sim_eco || status=1; \
+	$(MAKE) scan-shift LEVEL=qm_top SCAN_BLOCK_NETLIST=build/qm_slice_eco/6_final.v CHECKS_SIM=build/checks_sim_eco || status=1; \
+	$(MAKE) flat-timing FLAT_SLICE_VIEWS=build/qm_slice_eco/views CHECKS_DIR=build/checks_sta_eco || status=1; \
+	$(MAKE) targets TARGETS_SLICE_DB=build/qm_slice_eco/6_final.odb TARGETS_TOP_DB=build/qm_top_eco/6_final.odb CHECKS_DIR=build/checks_sta_eco || status=1; \
+	$(MAKE) check-eco check-eco-bad || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -173,3 +193,5 @@ clean:
 -include model/model.mk
 -include scripts/checks.mk
 include eco/eco.mk
+include eco/check.mk
+include eco/views.mk

@@ -25,8 +25,14 @@ set ring_inputs [get_ports {cfg_rst_n slice_id* ring_in_* scan_in[6]}]
 set ring_outputs [get_ports {ring_out_* scan_out[6]}]
 
 # drivers and loads
+# An output's load is the top's wire from the slice pin to its first cell,
+# taken as the largest of its group extracted in the routed top (run 14).
+# The enqueue notices leave on the north edge and run the length of the
+# slice down a channel to the egress registers in the south strip.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
+set_load 32 [get_ports {enq_rsp_* enq_note_* free_count* scan_out*}]
+set_load 12 [get_ports {ring_out_*}]
 
 # The tester drives and samples the slice through the top's registers, so
 # the functional split of the period holds in shift as well.

@@ -98,32 +98,36 @@ E1   serious    The ECO starts from run 11's database, which   The ECO copies th
                 has -8.4 ps of FF hold on scan paths, so its   after that database passes sign-off, hold      repair and sign-off (base
                 own hold check fails on untouched paths.       included.                                      flow, not yet passed)
 E2   moderate   At 2,048 pages two queues at 2 pages leave     None needed. At 1,536 pages the 64 rings have  bench ``reserve_last_page``
-                at least 60 pages free, so the last-page and   room for 2,048, so slice 0 can be full with    and ``reserve_limits`` (not
-                full-slice cases cannot be built.              queues at any count. The runs now say how the  yet run)
-                                                               states are built.
+                at least 60 pages free, so the last-page and   room for 2,048, so slice 0 can be full with    and ``reserve_limits`` (pass
+                full-slice cases cannot be built.              queues at any count. The runs now say how the  on the ECO revision at both
+                                                               states are built.                              levels)
 E3   moderate   A write carried out just before a core reset   The reset clears ``acknowledge`` with ``R``.   bench ``reserve_write_reset``
-                has no stated outcome, since the plan does     ``R`` ends at the written value when the       (not yet run)
-                not say what ``rst_n`` does to                 reset's edge 4 comes before the first
+                has no stated outcome, since the plan does     ``R`` ends at the written value when the       (passes on the ECO revision at
+                not say what ``rst_n`` does to                 reset's edge 4 comes before the first          both levels)
                 ``acknowledge``.                               ``cfg_clk`` edge after the take, else at 0.
                                                                The bench places one reset on each side.
 E4   moderate   No run pulses ``cfg_rst_n`` with ``R`` set or  New run ``reserve_ring_reset`` and a read      bench ``reserve_ring_reset``
                 reads register 5 across a core reset, so a     across the pulse in ``reserve_core_reset``.    and ``reserve_core_reset``
-                mutant that clears ``R`` on either reset                                                      (not yet run)
-                passes.
+                mutant that clears ``R`` on either reset                                                      (pass on the ECO revision at
+                passes.                                                                                       both levels)
 E5   minor      ``reserve_boundary`` with ``R = h - 1`` admits The second half uses ``R = h + 1`` with the    bench ``reserve_boundary``
-                through the threshold, so ``P + 1 < R``        queue at ``h``.                                (not yet run)
-                passes.
+                through the threshold, so ``P + 1 < R``        queue at ``h``.                                (passes on the ECO revision at
+                passes.                                                                                       both levels)
 E6   moderate   Copies of three modules in ``rtl/eco/`` miss   One patch, ``eco/reserved_min.patch``, which   ``make eco-rtl`` fails when a
                 later base fixes and define every module       ``make eco-rtl`` applies to a copy of          hunk does not apply; lint,
                 twice.                                         ``rtl/``.                                      synthesis and equivalence of
                                                                                                               the copy
-E7   moderate   Nothing fails an ECO that adds 251 cells or    ``[frozen]`` table in the ECO's sign-off       ``signoff/qm_slice_eco.toml``
-                moves a clock leaf by 2 ps.                    configuration, and the ECO stage's own report  ``[frozen]`` and the ECO
-                                                               on cells, clock leaves and the request path.   report script (both to be
-                                                                                                              written, not yet run)
-E8   moderate   The route step names no method that avoids     Patch nets routed alone in a scratch session   the ECO route stage (to be
-                run 09's whole-slice reroute and 132 open      with every other net held, first tried with a  written, not yet run)
-                nets.                                          one-buffer patch.
+E7   moderate   Nothing fails an ECO that adds 251 cells or    ``[frozen]`` table in the ECO's sign-off       ``make check-eco``, which
+                moves a clock leaf by 2 ps.                    configuration, and our own check of the ECO's  fails on a clock buffer moved
+                                                               database against the base: cells added, moved, by one site with 251 cells
+                                                               resized and removed, clock-tree cells and leaf added (``make
+                                                               sinks. Leaf latency is compared from the       check-eco-bad``), and the
+                                                               sign-off reports of both revisions.            ECO's sign-off
+E8   moderate   The route step names no method that avoids     The patch nets' wires are removed and routed   the ECO route stage
+                run 09's whole-slice reroute and 132 open      again through the incremental global route,    ``8_3_eco_route`` and the
+                nets.                                          with the detailed route in a session of its    routing and DRC checks of the
+                                                               own, as the routed hold stage does since run   ECO's sign-off
+                                                               13 (12 buffers, no marker).
 E9   minor      The +135 ps margin ignores the reading's       Margin quoted as +128 ps. Path slack and free  ECO timing run record and
                 7.3 ps optimism, and the free room is from     room are taken again as recorded runs.         sign-off at SS (not yet run)
                 run 04.

@@ -96,3 +96,68 @@ session with one corner loaded, from an SDC without a driving cell), the
 netlist, SPEF and the SDC of each mode. The SRAM timing rests on
 typical-only models with a 10% derate, so every figure that depends on them
 is an estimate.
+
+Revisions and their hand-off
+----------------------------
+
+Two revisions ship, the base and the reserved-minimum ECO. They share the
+top and the slice footprint. The ECO changes only the slice master: a copy
+of the base slice's routed database is patched, so the slice keeps its pins,
+outline, placement and clock tree, and the top is not rebuilt. ``make
+handoff`` collects each revision into ``build/handoff/base`` and
+``build/handoff/eco`` under the same file names.
+
+=========================== ==================================================
+file                        contents and origin
+=========================== ==================================================
+``qm_slice.gds``            slice layout from stage ``6_final`` (``final.tcl``
+                            and ``stream_gds.py``) with the kit's cell
+                            layouts; the SRAM banks are empty cells, since the
+                            kit has no layout for them
+``qm_top.gds``              top layout, streamed the same way with every slice
+                            instance taken from ``qm_slice.gds``
+``qm_slice.lef``            abstract from the SS session of ``views.tcl``;
+                            every layer that the slice uses is blocked whole
+                            except M6, whose straps are the slice's supply
+                            pins
+``qm_slice_<corner>.lib``   timing models (slow, typical and fast for SS, TT
+                            and FF) from ``write_timing_model``, one
+                            ``views.tcl`` session a corner
+``<level>.v``               netlist of each level from the SS session of
+                            ``views.tcl``, without fillers and tap cells
+``<level>.spef``            OpenRCX extraction (``extract.tcl``) of each level
+                            in the SS session; the TT and FF sessions read the
+                            same file
+``<level>.<mode>.sdc``      constraints of the func and shift modes of both
+                            levels, copied from ``constraints/``
+``MANIFEST``                SHA-1 of every file, the commit, and each tracked
+                            file that differed from it
+=========================== ==================================================
+
+The top reads the slice as a hard block. Each of its sessions loads
+``qm_slice.lef`` for the footprint and blockages and the slice's Liberty for
+the session's corner (slow up to routing, typical and fast in the routed
+hold repair), and the stream puts ``qm_slice.gds`` in place of the LEF view.
+The top's SPEF ends at the slice pins. A timing run of the whole block
+therefore takes each slice from its Liberty, or from the slice's netlist and
+SPEF for a flat analysis.
+
+For the ECO, ``make eco-views`` runs the same three ``views.tcl`` sessions on
+``build/qm_slice_eco/6_final.odb``. ``make eco-top`` copies the base top's
+database and streams ``build/qm_top/6_final.def`` again with the ECO slice's
+LEF and GDS. The two hand-offs therefore differ in the slice's files and in
+``qm_top.gds``, while ``qm_top.v`` and ``qm_top.spef`` are the same files in
+both. The top's database was timed with the base slice's models, and its
+sign-off for the ECO (``signoff/qm_top_eco.toml``) reads the ECO slice's LEF,
+GDS and Liberty instead. ``make eco-synth`` synthesizes the ECO slice from
+``build/eco/rtl`` and copies the base top's netlist, because the top's
+synthesis keeps ``qm_slice`` a black box. On commit 1d1883f a synthesis of
+the top from ``rtl`` and one from ``build/eco/rtl`` gave byte-identical
+netlists.
+
+The hand-off holds no LEF or Liberty of the top. For the ECO a timing model
+of the top would have to be written with the ECO slice's Liberty loaded,
+and ``views.tcl`` reads the slice's views only from ``build/qm_slice``.
+``make handoff`` does not run the base stages. It takes the base as its last
+build left it and fails if any view is missing, or if a slice Liberty file
+has no stamp from a finished views stage.

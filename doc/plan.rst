@@ -605,68 +605,73 @@ touches and the ECO is held to the same targets on the whole slice.
 
 The limits are checked, not only planned. ``signoff/qm_slice_eco.toml`` is
 the ECO's sign-off configuration, with the base limits and a ``[frozen]``
-table that starts from the base final database and keeps its pins, outline
-and clock tree, listing the eight new flops as added sinks. The ECO stage
-writes its own report, which fails when more than 250 cells are added or
-moved, when a ``clk_regs`` leaf's mean latency or the slice's spread moves by
-more than 1 ps from the base, or when the admission request path loses more
-than 60 ps.
+table that starts from the base final database and keeps its pins, outline,
+placement and clock tree, listing the eight new flops as added sinks. Our
+own check (``make check-eco``, ``scripts/check_eco.tcl``) compares the ECO's
+final database with the base one. It fails when more than 250 cells are
+added, moved or resized, when any other cell is removed (fillers aside), when
+a clock-tree cell is added, removed, moved, resized or rewired, or when a
+clock leaf gains a sink that is not a new flop. The clock latency and the
+admission path are compared in the run record from the sign-off reports of
+both revisions.
 
 Netlist patch
-  The ECO RTL is synthesized with the base script and settings, and the patch
-  takes from it only the cone that changes: the four flops of register 5
-  with their write decode and read-data bits, the four flops of the copy,
-  the two reserved tests and the two OR2 gates. Every other cell keeps its
-  name, master and place. Run 11's netlist is flat, so the output of the
-  threshold compare is an unnamed net, if synthesis kept it as one net at
-  all. The patch finds it by an equivalence check against ``even_below`` of
-  the base RTL. Where synthesis merged the compare into the gates of the
-  admit term, the patch replaces the gates from the ``e1_pages`` and
-  threshold registers to each admit net with the ECO netlist's cone. We
-  expect about 50 new cells
-  and up to 40 replaced ones. An equivalence check proves the patched
-  netlist equal to the ECO RTL, and, with the four flops of register 5 held
-  at 0, equal to the base netlist.
+  The added logic is written as its own small module,
+  ``eco/reserved_min_cells.v``, whose inputs are the inverted outputs (QN)
+  of the registers it reads and whose outputs feed the new flops, the
+  read-hold inputs and the reserved tests. It is synthesized with the base
+  libraries and settings into about 57 cells (``make eco-layout`` stage
+  ``8_1_eco_cells``), and the ECO script connects each of its ports to the
+  base nets that it finds by register name. The eight new flops are placed
+  by the script as the base's scan flop, named as the resynthesized ECO RTL
+  names them (``u_config.reserved_min[n]``, ``u_admission.reserved[n]``).
+
+  Synthesis merged each lane's threshold compare into the gates of the admit
+  term, so the netlist has no net for ``even_below``. The script finds the
+  cone of gates that read only the compare's twelve registers (six pages
+  held, six threshold), simulates it over all 4,096 values, and chooses the
+  fewest inputs at the cone's edge that, held at one value, give what a
+  count below the threshold gives. One AND2 or OR2 with the reserved test
+  on that input does this, which is the one gate that the admission term
+  gains. On run 13's netlist the even lane's edge is input ``B`` of an
+  AOI211 (held at 0 through an AND2 with the inverted reserved test) and the
+  odd lane's is input ``C`` of an AND3 (held at 1 through an OR2). The
+  reserved term is true only below 16 pages, so ``e1_pages[5]``, which the
+  ring-room term also reads, is never forced. The read of register 5 is ORed
+  in front of each of the four low ``read_hold`` inputs, since the base read
+  data is zero at register 5. No base cell is removed or resized. The
+  equivalence of the patched netlist with the resynthesized ECO RTL is
+  sign-off's ``equiv`` check.
 
 Placement
-  Run 04 found about 140 um2 free around admission (y = 193 to 196 um) and
-  the ring node (y = 203 to 210 um), against about 30 um2 for 250 cells. That
-  was before the clock tree and the repairs, so the script measures the room
-  again on the copy and stops if it is below 30 um2. In the final database
-  that room holds filler cells. The script removes the
-  fillers at the chosen sites, places register 5 beside the class-code flops
-  and the copy, the tests and the OR gates beside the threshold registers,
-  legalizes the new cells with every existing cell fixed, and fills the gaps
-  again.
+  The script removes the filler cells, places each new flop on its
+  neighbour's site and each patch cell, over a few rounds, at the centre of
+  the pins that it connects, and legalizes only the new cells with every
+  base cell locked. The final stage fills the rows again. On run 13 the 65
+  new cells moved at most 1.4 um in legalization, between y = 193 and
+  205 um, beside admission and the ring node.
 
 Clock
-  The new flops are free flops, as the class codes and thresholds are. In
-  run 11 those hang on leaves ``clknet_leaf_9``, ``15`` and ``19`` (class
-  codes) and ``clknet_leaf_11`` and ``15`` (thresholds) of ``clk_regs``. Each
-  new flop joins the leaf of its nearest neighbour of the same kind. No clock
-  buffer is added or moved. The top's trunk was set for the slice's 266.9 ps
-  mean (run 11), so the clock report of the patched database must give run
-  11's mean and spread within 1 ps.
+  The new flops are free flops, as the class codes and thresholds are.
+  Register 5 bit ``n`` takes the clock leaf of the ``n``-th remaining
+  class-code flop, and admission's copy bit ``n`` the leaf of
+  ``u_admission.even_threshold[n]``. No clock buffer is added or moved. On
+  run 13 they join leaves ``clknet_leaf_9``, ``11``, ``13``, ``15`` and ``19``
+  of ``clk_regs``.
 
 Scan
-  Chain 5 (``scan_in[5]`` to ``scan_out[5]``) holds all 64 class-code and 12
-  threshold flops among its 590 flops (a walk of run 11's netlist). The eight
-  new flops are spliced into it next to those neighbours and take ``SE`` from
-  the same ``scan_en`` buffers, within their fanout limit of 16. Chain 5 then
-  holds 598 flops, far under about 1,200, and chain 6 (``cfg_clk``) is not
-  touched. The top's scan shift bench must expect chain ``9 + 7s`` of slice
-  ``s`` eight flops longer.
+  Each new flop follows its clock neighbour in that neighbour's scan chain
+  and takes ``SE`` from the same ``scan_en`` buffer. The chain keeps its port
+  and grows by the flops spliced into it. The scan shift check walks the
+  chains from the netlist, so it follows the new order, and ``cfg_clk``'s
+  chain is not touched.
 
 Routing
-  Run 09 saw the detailed router restart over the whole slice (try A) and the
-  global router's incremental mode drop the wires of 132 nets (try B), so
-  neither is used alone. The script writes the patched database as DEF and,
-  in a scratch session, makes every net outside the patch special so that
-  its wires are held, routes only the patch's nets, and splices their wiring
-  back into the database. The sequence is first run on a copy of the base
-  final database with a one-buffer patch. The ECO run lists the nets whose
-  wires changed and compares them with the patch's own nets, and sign-off's
-  routing, parasitics and DRC checks must find no open net and no marker.
+  The wires of every net that the patch touched are removed and routed
+  again through the global router's incremental mode, and the detailed
+  route runs in a session of its own with the routed hold stage's script,
+  so the router ends with no marker or the stage fails. Sign-off's routing,
+  parasitics and DRC checks must find no open net and no marker.
 
 Timing
   The run records give no routed figure for the admission request path, so

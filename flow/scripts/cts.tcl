@@ -70,6 +70,20 @@ foreach net [$block getNets] {
 }
 puts "ungated leaf buffers: [llength $leaf_buffers]"
 
+# A bank clock buffer draws more current than any other cell, and the rails
+# end at the bank's halo, fed from one side only. The buffer therefore goes
+# under the nearest core strap on M5 at the height of the bank's clock pins.
+set strap_width [ord::microns_to_dbu [lindex [lindex $grid_straps 0] 1]]
+set power_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDX] == $strap_width} {
+      lappend power_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+puts "core straps on M5: [llength $power_straps]"
+
 set banks {}
 foreach iterm $bank_pins {
   dict lappend banks [$iterm getInst] $iterm
@@ -91,10 +105,17 @@ dict for {bank pins} $banks {
     $iterm connect $parent
     lappend loads [sta::find_pin "[string map {\\ ""} [$bank getName]]/[[$iterm getMTerm] getName]"]
   }
+  set strap_x ""
+  foreach strap $power_straps {
+    lassign $strap center bottom top
+    if {$y >= $bottom && $y <= $top && ($strap_x eq "" || abs($center - $x) < abs($strap_x - $x))} {
+      set strap_x $center
+    }
+  }
   insert_buffer -net [$parent getName] -load_pins $loads -buffer_cell $bank_clock_buffer \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -location [list [ord::dbu_to_microns $strap_x] [ord::dbu_to_microns $y]] \
     -buffer_name bank_clock_buffer -net_name bank_clock
-  puts "[$bank getName] beside [$nearest getName] on [$parent getName]"
+  puts "[$bank getName] beside [$nearest getName] on [$parent getName], buffer at x [ord::dbu_to_microns $strap_x]"
 }
 
 source flow/scripts/scan_reorder.tcl
