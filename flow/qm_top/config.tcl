@@ -145,6 +145,10 @@ set route_threads 14
 # at every corner. It covers the few picoseconds by which the new cells' own
 # wires and flat timing read hold worse than this session does.
 set route_hold_margin 5
+# Slew limit of the same repair, 10% under the library's 320 ps, in ps, and
+# the buffer it puts at the driver of a net over it
+set route_slew_limit 288
+set route_slew_buffer BUFx6f_ASAP7_75t_L
 
 # final
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -115,6 +115,49 @@ dict for {name entry} $short_pins {
   }
 }
 
+# Each net over the slew limit less the margin, at any corner, gets a strong
+# buffer beside its driver, so that the long wire after it is driven hard.
+# Placement buffered the top's slice outputs, which leave the north edge and
+# run down a channel, over 100 um from the pin, and routed they read 0.376 ns
+# at the first buffer against 0.32 ns.
+set_max_transition $route_slew_limit [current_design]
+set slew_report ""
+tee -variable slew_report -quiet {report_check_types -max_slew -violators -no_line_splits}
+set slew_nets {}
+foreach line [split $slew_report "\n"] {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && ![dict exists $slew_nets [get_full_name $net]]} {
+    dict set slew_nets [get_full_name $net] $net
+  }
+}
+set slew_buffers 0
+dict for {name net} $slew_nets {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    puts "left over the slew limit: $name, driven by a port"
+    continue
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK"} {
+    puts "left over the slew limit: $name, a clock net"
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  insert_buffer -buffer_cell $route_slew_buffer -net $net \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  incr slew_buffers
+  puts "slew buffer on $name at its driver [get_full_name $driver]"
+}
+puts "slew buffers added: $slew_buffers on [dict size $slew_nets] nets"
+
 # new and resized cells
 set changed {}
 foreach inst [$block getInsts] {
