@@ -145,6 +145,8 @@ set route_threads 14
 # at every corner. It covers the few picoseconds by which the new cells' own
 # wires and flat timing read hold worse than this session does.
 set route_hold_margin 5
+# more margin for hold paths that start in a hard block, in ps
+set route_hold_block_margin 20
 # Slew limit of the same repair, 10% under the library's 320 ps, in ps, and
 # the buffer it puts at the driver of a net over it
 set route_slew_limit 288

@@ -86,21 +86,34 @@ set hold_buffer BUFx2_ASAP7_75t_R
 # setup at SS, which the pin must have to spare.
 set buffer_hold_delay 10
 set buffer_setup_delay 40
+# A slice's timing view gives the clock to its output registers about 20 ps
+# later than flat timing of the same path at SS (run 14: 334.8 ps from the
+# slice's clock pin to enq_rsp_addr[24] in the view, 314.5 ps flat), so hold
+# paths that start in a hard block get that much more margin.
+set block_masters [expr {[info exists hard_blocks] ? $hard_blocks : {}}]
 set short_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $route_hold_margin \
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$route_hold_margin + $route_hold_block_margin}] \
     -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path_end endpoint]
-  dict set short_pins [get_full_name $pin] [list $pin [get_property $path_end slack]]
+  set slack [get_property $path_end slack]
+  set margin $route_hold_margin
+  set start_cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+  if {$start_cell ne "" && [get_property $start_cell ref_name] in $block_masters} {
+    set margin [expr {$route_hold_margin + $route_hold_block_margin}]
+  }
+  if {$slack < $margin} {
+    dict set short_pins [get_full_name $pin] [list $pin $slack $margin]
+  }
 }
 
 set added 0
 dict for {name entry} $short_pins {
-  lassign $entry pin slack
+  lassign $entry pin slack margin
   if {[$pin is_top_level_port]} {
     puts "left short: $name, an output port, [format %.1f $slack] ps"
     continue
   }
-  set count [expr {int(ceil(($route_hold_margin - $slack) / $buffer_hold_delay))}]
+  set count [expr {int(ceil(($margin - $slack) / $buffer_hold_delay))}]
   set setup_slack [get_property $pin slack_max]
   if {$setup_slack < $count * $buffer_setup_delay} {
     puts "left short: $name, hold [format %.1f $slack] ps with setup [format %.1f $setup_slack] ps"
