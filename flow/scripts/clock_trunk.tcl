@@ -126,35 +126,66 @@ for {set step 0} {$step < $steps} {incr step} {
 set riser_end $net
 
 # register groups
-# North-strip flops share one tap, and those west of the slice row get their
-# own from a riser beside the clock pin, since on the north tree they came
-# 70 ps late. Each south-strip flop goes to the tap under the nearest slice,
-# fed from that slice's branch, so it follows the slice.
+# Every flop goes to the tap of the nearest slice's column on its own strip.
+# South taps are fed from that slice's branch, so they follow the slice.
+# North flops west of the slice row get their own tap from a riser beside
+# the clock pin, since on the north tree they came 70 ps late.
+# One tap for the whole north strip left the builder leaves of 12 stragglers
+# spread over up to 139 um of the strip. The 98 registers late on them
+# arrived at 612 to 671 ps, against 590 to 610 ps for the strip's other 1609
+# (run 14, routed and extracted), and a single chain could only set the mean.
 set middle_y [expr {($core_bottom + $core_top) / 2}]
 set west_x [lindex $slice_origin 0]
-set groups [dict create north {} west {}]
-foreach item $slices {
-  dict set groups south_[[[lindex $item 1] getInst] getName] {}
+set groups [dict create west {}]
+foreach strip {north south} {
+  foreach item $slices {
+    dict set groups ${strip}_[[[lindex $item 1] getInst] getName] {}
+  }
 }
 foreach iterm $flop_pins {
   lassign [$iterm getAvgXY] found x y
-  if {[microns $y] > $middle_y} {
-    if {[microns $x] < $west_x} {
-      dict lappend groups west $iterm
-    } else {
-      dict lappend groups north $iterm
-    }
+  set strip [expr {[microns $y] > $middle_y ? "north" : "south"}]
+  if {$strip eq "north" && [microns $x] < $west_x} {
+    dict lappend groups west $iterm
     continue
   }
   set nearest ""
   foreach item $slices {
     set distance [expr {abs([lindex $item 0] - [microns $x])}]
     if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest south_[[[lindex $item 1] getInst] getName]
+      set nearest ${strip}_[[[lindex $item 1] getInst] getName]
       set nearest_distance $distance
     }
   }
   dict lappend groups $nearest $iterm
+}
+
+# branches along the north strip
+# As below the slices, each branch buffer sits at the middle of its columns,
+# down to pairs, so that every north tap sees the same depth and wire.
+proc north_branch {name columns input} {
+  set x [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2}]
+  set net [clock_buffer $name $::trunk_buffer $x $::north_y $input]
+  if {[llength $columns] > 2} {
+    set half [expr {[llength $columns] / 2}]
+    north_branch ${name}_0 [lrange $columns 0 [expr {$half - 1}]] $net
+    north_branch ${name}_1 [lrange $columns $half end] $net
+    return
+  }
+  foreach item $columns {
+    dict set ::north_sources [lindex $item 1] $net
+  }
+}
+set columns {}
+foreach item $slices {
+  set group north_[[[lindex $item 1] getInst] getName]
+  if {[llength [dict get $groups $group]] > 0} {
+    lappend columns [list [lindex $item 0] $group]
+  }
+}
+set north_sources {}
+if {[llength $columns] > 0} {
+  north_branch clock_north $columns $riser_end
 }
 
 set tap_nets {}
@@ -162,34 +193,33 @@ dict for {group iterms} $groups {
   if {[llength $iterms] == 0} {
     continue
   }
-  if {$group eq "north"} {
-    set source $riser_end
-    set tap_x $middle_x
-    set tap_y $north_y
+  if {$group eq "west"} {
+    set source $root_net
+    for {set step 0} {$step < $steps} {incr step} {
+      set source [clock_buffer clock_west_$step $trunk_buffer $pin_x [expr {$trunk_y + $step * $rise / $steps}] $source]
+    }
+  } elseif {[string match north_* $group]} {
+    set source [dict get $north_sources $group]
   } else {
-    if {$group eq "west"} {
-      set source $root_net
-      for {set step 0} {$step < $steps} {incr step} {
-        set source [clock_buffer clock_west_$step $trunk_buffer $pin_x [expr {$trunk_y + $step * $rise / $steps}] $source]
-      }
-    } else {
-      set source [dict get $leaf_nets [string range $group 6 end]]
-    }
-    set x_sum 0
-    set y_sum 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
-      set x_sum [expr {$x_sum + [microns $x]}]
-      set y_sum [expr {$y_sum + [microns $y]}]
-    }
-    set tap_x [expr {$x_sum / [llength $iterms]}]
-    set tap_y [expr {$y_sum / [llength $iterms]}]
+    set source [dict get $leaf_nets [string range $group 6 end]]
   }
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set x_sum [expr {$x_sum + [microns $x]}]
+    set y_sum [expr {$y_sum + [microns $y]}]
+  }
+  set tap_x [expr {$x_sum / [llength $iterms]}]
+  set tap_y [expr {$y_sum / [llength $iterms]}]
   set tap [clock_buffer clock_tap_$group $trunk_buffer $tap_x $tap_y $source]
   foreach iterm $iterms {
     $iterm connect $tap
   }
-  lappend tap_nets [$tap getName]
+  # A tap with no more flops than one cluster drives them itself.
+  if {[llength $iterms] > $clock_cluster_size} {
+    lappend tap_nets [$tap getName]
+  }
   dict set tap_inputs $group [list clock_tap_$group $tap_x $tap_y]
   puts "group $group: [llength $iterms] flops on [$tap getName]"
 }
@@ -205,8 +235,26 @@ detailed_placement
 # leaves unclustered, reached registers up to 140 um from their drivers. Their
 # clock pins read up to 228 ps of slew at TT against 60 ps. The registers of
 # each net that reaches farther than a run's span from its driver are cut into
-# runs along the net's long side, and every run gets a buffer of its own, so
+# runs along the net's long side, and the runs get buffers of their own, so
 # that the long wire drives only buffers.
+# A run buffer on the net itself puts one more stage in front of its
+# registers. On run 14 the 120 north registers behind such buffers arrived
+# at 621.4 ps on average, against 595.2 ps for the rest of the strip. Inside
+# a tap's tree, a far run's buffer therefore hangs from the driver's own
+# input, beside the driver, and the runs within the span stay on the driver.
+# Directly below our own trunk cells the buffers stay on the net, so that
+# they are behind the delay chain that goes in later, and cfg_clk's tree
+# keeps them on its nets as before.
+proc below_tap {inst} {
+  while {![string match clock_tap_* [$inst getName]]} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return 0
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+  return 1
+}
 set split_nets {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -252,7 +300,27 @@ dict for {name iterms} $split_nets {
   if {$far <= $clock_split_span} {
     continue
   }
+  set driver_inst [$driver getInst]
+  set parent NULL
+  if {![string match clock_* [$driver_inst getName]] && [below_tap $driver_inst]} {
+    set parent [[$driver_inst findITerm A] getNet]
+  }
   foreach run $runs {
+    set reach 0.0
+    foreach point $run {
+      lassign $point x y
+      set reach [expr {max($reach, abs($x - [microns $driver_x]) + abs($y - [microns $driver_y]))}]
+    }
+    if {$parent ne "NULL" && $reach <= $clock_split_span} {
+      continue
+    }
+    if {$parent ne "NULL"} {
+      foreach point $run {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $parent
+      }
+    }
     set x_sum 0.0
     set y_sum 0.0
     set pins {}
@@ -302,15 +370,15 @@ proc group_means {} {
     if {[llength $pins] == 0} {
       continue
     }
-    set sum 0
+    set values {}
     foreach pin $pins {
-      set sum [expr {$sum + [arrival $pin]}]
+      lappend values [arrival $pin]
     }
-    set mean [expr {$sum / [llength $pins]}]
-    if {$group in $::slice_groups} {
-      set mean [expr {$mean + $::slice_inside}]
-    }
+    set inside [expr {$group in $::slice_groups ? $::slice_inside : 0}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values] + $inside}]
     dict set means $group $mean
+    dict set ::group_ranges $group [list [expr {[tcl::mathfunc::min {*}$values] + $inside}] \
+      [expr {[tcl::mathfunc::max {*}$values] + $inside}]]
   }
   return $means
 }
@@ -324,6 +392,10 @@ set_routing_layers -signal M2-$max_routing_layer -clock $clock_bottom_layer-$max
 # on purpose, since a chain can grow but is never cut back. Where the slices
 # arrive after the target, the top's groups aim at the slices instead, which
 # keeps the spread small.
+# The delay a buffer is measured on the chains outside the north strip only.
+# Global route moved the north taps by up to 15 ps between rounds without a
+# buffer added, and with them in the mean the west and south chains gained or
+# lost a buffer (about 20 ps) from one build to the next.
 set buffer_delay 30.0
 set added {}
 set previous {}
@@ -332,6 +404,9 @@ for {set round 0} {$round < 10} {incr round} {
   set gained 0.0
   set buffers 0
   dict for {group item} $previous {
+    if {[string match north_* $group]} {
+      continue
+    }
     lassign $item mean count
     set gained [expr {$gained + [dict get $means $group] - $mean}]
     incr buffers $count
@@ -348,7 +423,8 @@ for {set round 0} {$round < 10} {incr round} {
   }
   set aim [expr {max($clock_target + $clock_estimate_excess, $latest_slice)}]
   dict for {group mean} $means {
-    puts [format "round %d %-14s mean %6.1f ps" $round $group $mean]
+    lassign [dict get $group_ranges $group] low high
+    puts [format "round %d %-14s mean %6.1f ps, min %6.1f, max %6.1f" $round $group $mean $low $high]
     set count [expr {int(floor(($aim - $mean) / $buffer_delay + 0.5))}]
     if {$count > 0} {
       dict set short $group $count
@@ -360,7 +436,7 @@ for {set round 0} {$round < 10} {incr round} {
 
   # The south taps hang below the slices' chains, so they wait for them.
   if {[llength [dict filter $short key u_slice*]] > 0} {
-    set short [dict filter $short key u_slice* north west]
+    set short [dict filter $short key u_slice* north_* west]
   }
   set previous {}
   dict for {group count} $short {
@@ -420,7 +496,8 @@ file mkdir $build/reports
 set out [open $build/reports/4_1_clock_trunk.txt w]
 puts $out [format "clk at SS, global-route parasitics, target %s ps, aim %.1f ps" $clock_target $aim]
 dict for {group mean} $means {
-  puts $out [format "%-14s mean %6.1f ps" $group $mean]
+  lassign [dict get $group_ranges $group] low high
+  puts $out [format "%-14s mean %6.1f ps, min %6.1f, max %6.1f" $group $mean $low $high]
 }
 puts $out [format "top registers %d: mean %.1f ps, min %.1f, max %.1f" [llength $values] \
   $top_mean [lindex $values 0] [lindex $values end]]
