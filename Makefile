@@ -184,6 +184,7 @@ own-checks-eco:
 	$(MAKE) scan-shift LEVEL=qm_top SCAN_BLOCK_NETLIST=build/qm_slice_eco/6_final.v CHECKS_SIM=build/checks_sim_eco || status=1; \
 	$(MAKE) flat-timing FLAT_SLICE_VIEWS=build/qm_slice_eco/views CHECKS_DIR=build/checks_sta_eco || status=1; \
 	$(MAKE) targets TARGETS_SLICE_DB=build/qm_slice_eco/6_final.odb TARGETS_TOP_DB=build/qm_top_eco/6_final.odb CHECKS_DIR=build/checks_sta_eco || status=1; \
+	$(MAKE) eco-rtl && sh scripts/four_state.sh build/checks_sim_eco/four_state build/eco/rtl || status=1; \
 	$(MAKE) check-eco check-eco-bad || status=1; \
 	exit $$status
 

@@ -619,8 +619,10 @@ Netlist patch
   The added logic is written as its own small module,
   ``eco/reserved_min_cells.v``, whose inputs are the inverted outputs (QN)
   of the registers it reads and whose outputs feed the new flops, the
-  read-hold inputs and the reserved tests. It is synthesized with the base
-  libraries and settings into about 57 cells (``make eco-layout`` stage
+  read-hold inputs and the reserved tests. The core reset gates each next
+  value in an AND2 of its own, last before the register, because it
+  reaches the ring node late. The module is synthesized with the base
+  libraries and settings into 64 cells (``make eco-layout`` stage
   ``8_1_eco_cells``), and the ECO script connects each of its ports to the
   base nets that it finds by register name. The eight new flops are placed
   by the script as the base's scan flop, named as the resynthesized ECO RTL
@@ -647,9 +649,9 @@ Placement
   The script removes the filler cells, places each new flop on its
   neighbour's site and each patch cell, over a few rounds, at the centre of
   the pins that it connects, and legalizes only the new cells with every
-  base cell locked. The final stage fills the rows again. On run 13 the 65
-  new cells moved at most 1.4 um in legalization, between y = 193 and
-  205 um, beside admission and the ring node.
+  base cell locked. The final stage fills the rows again. On run 13 the 72
+  new cells moved at most 1.8 um in legalization, between y = 192 and
+  209 um, beside admission and the ring node.
 
 Clock
   The new flops are free flops, as the class codes and thresholds are.

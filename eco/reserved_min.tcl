@@ -445,7 +445,8 @@ set source [open $build/reserved_min_cells.v]
 set text [read $source]
 close $source
 foreach {match master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_reserved[string trim $name _]"]
+  regsub -all {[^A-Za-z0-9]+} $name _ suffix
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_reserved_[string trim $suffix _]"]
   if {$inst eq "NULL"} {
     error "patch cell $name of master $master not created"
   }

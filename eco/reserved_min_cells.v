@@ -30,8 +30,31 @@ module qm_reserved_min_cells (
   assign select = reg_valid & (~reg_addr_n == 7'd5);
 
   // Register 5 and its copy in admission
-  assign config_next = rst_n ? (select & ~reg_write_n ? ~reg_wdata_n : ~config_n) : 4'd0;
-  assign admission_next = rst_n ? ~config_n : 4'd0;
+  wire [3:0] config_hold;
+  wire [3:0] admission_hold;
+
+  assign config_hold = (select & ~reg_write_n) ? ~reg_wdata_n : ~config_n;
+  assign admission_hold = ~config_n;
+
+  // The core reset reaches the ring node late, through the port budget and
+  // its buffer tree, so it gates each next value in a cell of its own, last
+  // before the register, as synthesis of the base slice did.
+  genvar index;
+
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : reset_gates
+      AND2x2_ASAP7_75t_L u_config (
+        .A (rst_n),
+        .B (config_hold[index]),
+        .Y (config_next[index])
+      );
+      AND2x2_ASAP7_75t_L u_admission (
+        .A (rst_n),
+        .B (admission_hold[index]),
+        .Y (admission_next[index])
+      );
+    end
+  endgenerate
 
   // Read of register 5
   // The base read data is zero at register 5, so the value is ORed in.

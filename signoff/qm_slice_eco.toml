@@ -9,13 +9,12 @@ gds = "build/qm_slice_eco/6_final.gds"
 
 # The ECO patches a copy of the base slice's routed database, so either
 # revision fits the same top. Only the eight new flops of register 5 and of
-# admission's copy may join the clock tree, and only fillers may leave their
-# sites.
+# admission's copy may join the clock tree.
 [frozen]
 start = "build/qm_slice/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_config.reserved_min*", "u_admission.reserved*", "FILLER_*"]
-reason = "the flops of register 5 (u_config.reserved_min) and of admission's copy (u_admission.reserved) are new sinks on the existing clk_regs leaves, and the patch takes its sites from fillers with every other cell fixed"
+except = ["u_config.reserved_min*", "u_admission.reserved*"]
+reason = "the flops of register 5 (u_config.reserved_min) and of admission's copy (u_admission.reserved) are new sinks on the existing clk_regs leaves; the patch takes its sites from fillers with every other cell fixed"
 
 [[mode]]
 name = "func"
