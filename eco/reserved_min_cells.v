@@ -23,17 +23,19 @@ module qm_reserved_min_cells (
 );
 
   // Register 5 access
-  wire reg_valid;
+  // The write leaves the core reset out of its select, since the reset
+  // gate in front of the register covers it.
+  wire access;
   wire select;
 
-  assign reg_valid = rst_n & ~request_sync_n & acknowledge_n;
-  assign select = reg_valid & (~reg_addr_n == 7'd5);
+  assign access = ~request_sync_n & acknowledge_n & (~reg_addr_n == 7'd5);
+  assign select = rst_n & access;
 
   // Register 5 and its copy in admission
   wire [3:0] config_hold;
   wire [3:0] admission_hold;
 
-  assign config_hold = (select & ~reg_write_n) ? ~reg_wdata_n : ~config_n;
+  assign config_hold = (access & ~reg_write_n) ? ~reg_wdata_n : ~config_n;
   assign admission_hold = ~config_n;
 
   // The core reset reaches the ring node late, through the port budget and

@@ -35,7 +35,8 @@ eco-slice-views:
 	$(call stage,7_views_typical,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_typical.lib,CORNER=TT $(OPENROAD) $(SCRIPTS)/views.tcl,grid)
 	$(call stage,7_views_fast,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_fast.lib,CORNER=FF $(OPENROAD) $(SCRIPTS)/views.tcl,grid)
 
-# ECO top from the base top's database, streamed again with the ECO slice
+# ECO top: the base top's layout read over the ECO slice's abstract, and
+# streamed with the ECO slice's GDS
 eco-top: eco-views
 	$(MAKE) --no-print-directory eco-top-final LEVEL=qm_top BUILD_DIR=$(ECO_TOP)
 
@@ -47,7 +48,7 @@ ECO_TOP_GDS := $(foreach flavour,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_2
 
 # The banks have no layout in the kit and stay empty cells, as in final.tcl.
 eco-top-final:
-	$(call stage,6_final_odb,build/qm_top/6_final.odb,$(BUILD_DIR)/6_final.odb,cp build/qm_top/6_final.odb $(BUILD_DIR)/6_final.odb,final)
+	$(call stage,6_final_odb,build/qm_top/6_final.def eco/top_database.tcl $(ECO_SLICE)/views/qm_slice.lef,$(BUILD_DIR)/6_final.odb,ECO_SLICE=$(ECO_SLICE) ECO_TOP=$(BUILD_DIR) $(OPENROAD) eco/top_database.tcl,final)
 	$(call stage,6_final,build/qm_top/6_final.def $(SCRIPTS)/stream_gds.py $(ECO_TOP_LEF) $(ECO_TOP_GDS),$(BUILD_DIR)/6_final.gds,$(PYTHON_EXE) $(SCRIPTS)/stream_gds.py --def build/qm_top/6_final.def --top qm_top --tech $(ASAP7)/KLayout/asap7.lyt --lef $(ECO_TOP_LEF) --gds $(ECO_TOP_GDS) --allow-empty 'fakeregfile_.*' --out $(BUILD_DIR)/6_final.gds,final)
 
 # Hand-off of every view of a revision, with a MANIFEST of their SHA-1 sums

@@ -35,6 +35,12 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              IR 0.72%
 14  ``qm_top``               c5dfc76    GDS, sign-off           +35.1     0         +4.1      0        --    slices' clock means 595.2 to
                                                                                                              596.9 ps once trimmed; DRC not run
+15  ``qm_slice``             7ddc8f4    GDS, sign-off PASS      +5.4      0         +4.5 FF   0        0     57.4% routed, 36,100 cells;
+                                                                                                             IR 0.42% VDD, 0.46% VSS
+16  ``qm_slice_eco``         02cfc23    ECO on run 13, sign-off -61.7     -222.4    +5.2 FF   0        0     72 cells added, 0 moved; setup
+                                                                                                             fixed in the patch afterwards
+17  ``qm_top``               7ddc8f4    GDS, sign-off           +35.2     0         +4.5 FF   0        --    run 14 with the routed hold stage
+                                                                                                             again; slew 0.287 ns; DRC not run
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -51,13 +57,18 @@ slices timed by their views, and flat timing of the whole block reads
 -26.5 ps at SS on scan-input paths that sign-off leaves out. Runs 13 and 14
 give sign-off's slack; run 14's was judged with run 13's slice views in the
 slices' place, after its own routing on run 11's (the abstracts are the
-same), and its DRC was not run.
+same), and its DRC was not run. Run 16's commit is that of its patch, and
+its base is run 13's slice. Run 17 keeps run 14's placement, tree and
+routing and runs only the routed hold stage again, with the hold stage of
+its commit.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
 ``06-slice-clock-tree.rst``, ``07-slice-route.rst``, ``08-top-route.rst``,
 ``09-slice-final.rst``, ``10-top-second-route.rst``,
 ``11-slice-rebuild.rst``, ``12-top-third-route.rst``,
-``13-slice-closure.rst``, ``14-top-clock-closure.rst``.
+``13-slice-closure.rst``, ``14-top-clock-closure.rst``,
+``15-slice-ir-and-loads.rst``, ``16-eco-reserved-minimum.rst``,
+``17-top-slew-and-block-hold.rst``.
 The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``,
 the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png``.

@@ -10,27 +10,30 @@ registers are in `doc/interface.rst`.
 
 ![qm_top routed](runs/qm_top_routed.png)
 
-**Status: not signed off.** Both levels route clean and stream to GDS. The
-slice's last whole `signoff run` (run 13) passes 26 checks, setup and hold at
-every corner among them (+4.9 ps setup at SS, +5.1 ps hold at FF), DRC, LVS,
-bench, mutants and coverage; it stays open on static IR drop, 0.72% on VDD
-against its 0.5% share, at a clock buffer beside a bank. Its verdict line
-reads FAIL only because the pending list still held the hold miss of run 11
-when it ran. The top of run 14 was routed on run 11's slice views and judged
-with run 13's slice in place (the same abstract): setup, hold, clocks, LVS,
-routing, power and IR drop (2.08% and 2.23% against 2.5%, the slices' own
-drop inside) pass; open are slew on 5 pins (0.376 ns against 0.32 ns, slice
-outputs run down a channel) and levels, and its DRC was not run. Flat timing of run 14 with run 13's slices reads the
-slices' clock means within 1.8 ps of each other (581.8 to 583.6 ps) but a
-spread of 119.8 ps over all registers, from the tail of the north strip's
-tree (up to 671.0 ps), and hold -6.8 ps at SS in the top. A clean `make`
-builds the top on run 13's views, which has not been run. Every open item is
+**Status: not signed off.** The slice of run 15 is signed off: its whole
+`signoff run` ends in SIGNOFF PASS (28 checks; +5.4 ps setup at SS, +4.5 ps
+hold at FF, IR drop 0.42% VDD and 0.46% VSS, DRC, LVS, bench, mutants and
+coverage). The top of run 17 (run 14's routing with the routed hold stage
+run again) passes slack, slew, clocks, LVS, routing, power and IR drop in
+`--only` runs; its DRC was not run, its levels check is judged with run 15's
+slice below, and flat timing of the whole block still reads the north
+strip's clock tail, which the clock trunk of this commit splits per slice
+column but which has not been routed yet. A clean `make` builds the top on
+run 15's views with that trunk, which has not been run. Every open item is
 listed in `signoff/pending`.
 
-The reserved-minimum ECO revision is specified, reviewed, written as a patch
-(`eco/reserved_min.patch`, applied by `make eco-rtl`) and passes its
-function checks at both levels (bench with nine directed runs, coverage,
-mutants); its layout stage on the routed slice is not written yet.
+The reserved-minimum ECO revision has its layout stage (`make eco-layout`):
+69 cells added to a copy of the base slice's routed database, none moved,
+no clock cell touched, and equivalence with the resynthesized ECO RTL
+passes. It was applied to run 13's slice while run 15 built (run 16). The
+whole recorded run of the patch's second version passes 27 checks, DRC,
+LVS, frozen, bench and mutants among them, and failed setup by 61.7 ps on
+the core reset into the new register and IR drop with run 13's own 0.72%.
+The third version, with the reset out of the write select, passes frozen,
+equivalence, LVS, electrical and slack (+5.1 ps setup at SS, +5.2 ps hold
+at FF) in an `--only` run. The ECO top with the second version passes
+frozen, slack, clocks, LVS and IR drop. The ECO has not yet run on run 15's
+slice, so release 1.0 is not declared.
 
 **RTL freeze.** The RTL is frozen at commit 795f956, the last commit that
 changed `rtl/`. The outline that goes with it: slice 52.92 x 211.14 um
@@ -45,23 +48,23 @@ Slack is at SS 0.63 V 100 C with 5% OCV, the 10% bank derate and 35 ps of
 setup uncertainty. Routed figures are `signoff`'s, on extracted parasitics.
 Figures through the banks rest on typical-only models and are estimates.
 
-| target | limit | measured | source |
+| target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 | slice +4.9 ps at SS (run 13, after 214 threshold swaps); top +35.1 ps at SS with run 13's slice views (run 14); flat -0.2 ps at SS inside `u_slice6` (run 14 with run 13's slices) | runs 13, 14 |
-| hold | >= 0 at SS and FF | slice +16.2 ps SS, +10.8 ps TT, +5.1 ps FF; top +13.0 ps SS, +9.9 ps TT, +4.1 ps FF; flat -6.8 ps at SS in the top (FF not run) | runs 13, 14 |
-| enqueue throughput | 16,000 cells per 1,000 cycles | 16,000 | `signoff` bench, run `test=workload` |
-| dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 | `signoff` bench, run `test=workload` |
-| latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | `signoff` bench, run `test=workload` |
-| slice utilization | 54% | 54.2% synthesized with scan flops and banks, 57.4% routed with repair, hold and clock buffers | runs 04, 13 |
-| channels between slices | at most 12 um | 9.29 um | run 05 |
-| SLVT share | at most 25% of cells | slice 1.1%, top 0.5%, whole block 1.1% (3,359 of 312,449), routed | run 12 |
-| slice cells | 50,000 (75,000 synthesized) | 33,847 synthesized | run 11 |
-| top's own cells | 28,000 (42,000 synthesized) | 16,266 synthesized | run 05 |
-| outline | about 2:1 | die 512.78 x 252.18 um | run 05 |
-| clock skew, insertion delay | 100 ps, 595 ps mean | whole block, flat at SS over 30,756 registers: 583.5 ps mean, 119.8 ps spread; slices' means 581.8 to 583.6 ps, top registers 589.7 to 671.0 ps (slice alone 264.4 ps mean, 52.1 ps spread) | runs 13, 14 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.72% VDD at a bank clock buffer, VSS within 0.5% (banks at their Liberty power, no specified power added); top 2.08% VDD, 2.23% VSS with the slices' own drop inside and 313.6 mW in all (passes) | runs 13, 14 |
-| port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; both levels' routed runs pass sdc, constrained and exceptions | runs 13, 14 |
-| DRC, LVS | none beyond a stock block's | slice: none beyond a stock block's rules, LVS passes; top: LVS passes, DRC not run on run 14 (run 12 passed 271 of 1,352 windows) | runs 13, 14 |
+| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (run 15, after 126 threshold swaps); top +35.2 ps at SS with run 13's slice views (run 17); flat see below | slice +5.1 ps at SS (run 16, third version, on run 13's slice); the second version's whole run read -61.7 ps on `rst_n` into the new register; top +20.1 ps with the second version |
+| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 15); top +18.0 ps SS, +9.6 ps TT, +4.5 ps FF (run 17) | slice +16.2 ps SS, +10.4 ps TT, +5.2 ps FF (run 16, third version); top as the base |
+| enqueue and dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 each | 16,000 each |
+| latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | enqueue 8, dequeue 6 |
+| slice utilization | 54% | 54.2% synthesized with scan flops and banks, 57.4% routed with repair, hold and clock buffers (run 15) | 69 cells more (run 16) |
+| ECO size | at most 250 cells added or moved, no clock cell changed | -- | 69 added, 0 moved, resized or removed; 0 of 714 clock-tree cells changed; 8 new flops on 5 existing leaves (`make check-eco`, run 16) |
+| channels between slices | at most 12 um | 9.29 um (run 05) | same top |
+| SLVT share | at most 25% of cells | slice 1.1%, top 0.5%, whole block 1.1% (run 12) | -- |
+| slice cells | 50,000 (75,000 synthesized) | 33,847 synthesized (run 15) | 33,861 synthesized |
+| top's own cells | 28,000 (42,000 synthesized) | 16,258 synthesized | same top |
+| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers (run 14 with run 13's slices): 583.5 ps mean, 119.8 ps spread, from the north strip's tail; slice alone 265.6 ps mean, 53.1 ps spread (run 15) | slice alone 264.4 ps mean, 51.7 ps spread (run 16) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 15); top 2.23% with the slices' own drop inside, 313.6 mW in all (run 17) | slice 0.72% VDD, inherited from run 13's base (run 16); top 2.23% |
+| port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; sdc, constrained and exceptions pass at both levels | the same |
+| slew | 0.32 ns | slice passes (run 15); top 0.287 ns worst (run 17) | passes at both levels (run 16) |
+| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 15); top LVS passes, DRC not run since run 12 | slice DRC and LVS pass; top LVS passes, DRC not run (run 16) |
 
 The bench's functional checks (`signoff run --only
 lock,design,bench,mutants,coverage`) pass at both levels with 12 runs, and
@@ -76,19 +79,23 @@ never hitting (`qm_slot_cache.v:61`) and a head bank written every cycle
 fails and both remain listed. Its failing case, a head cache whose entry 0
 never hits, is found to differ in cycle 3.
 
-The project's own checks (`make own-checks`, outside CI) on this session's
-builds: the scan shift simulation passes all 7 slice chains of run 13 in
-their reordered form and all 60 of the top's in run 14, with both reset pins
-toggling through the shift. Flat timing now loads each mode's constraints as
-sign-off does (func at 1.25 ns with `scan_en` and `scan_mode` held at 0,
-shift at 10 ns with both at 1), at SS and FF; on run 14 with run 13's
-slices only the func session at SS was run (setup -0.2 ps, hold -6.8 ps,
-the clock figures above). On runs 11 and 12, flat and slice-alone hold
+The project's own checks (`make own-checks`, outside CI; `make
+own-checks-eco` for the ECO revision) on this session's builds: the
+four-state check passes on both revisions' RTL, and the scan shift
+simulation passed all 7 chains of the ECO slice's first version (chain 5
+now 598 flops) and, last session, those of runs 13 and 14. Flat timing of
+run 17 with run 13's slices (func mode) reads hold +9.3 ps at SS, where run
+14 read -6.8 ps, since the routed hold stage now gives paths that start in a
+slice 20 ps more margin, the amount by which the slice's timing view reads
+its output registers' clock later than flat timing does. It still fails on
+setup at SS, -38.7 ps on a `scan_in` to `SI` path that sign-off takes at 0
+in func mode (the flat check must do the same), on hold at FF, -6.1 ps at
+the ring input ports, whose budget it references to the whole block's mean
+`cfg_clk` latency, and on the clock spread. Shift mode and the target check
+were not run on these builds. On runs 11 and 12, flat and slice-alone hold
 inside a slice differ by at most 0.3 ps, so the slice's hold margin needs
-no allowance for its context. The target check and the four-state check
-were not run this session (run 12's results: targets pass but skew, the
-four-state check passes). Each own check has a failing case that is seen to
-fail.
+no allowance for its context. Each own check has a failing case that is
+seen to fail, `make check-eco-bad` among them.
 
 ## Tools
 
@@ -116,12 +123,16 @@ clean clone with an empty HOME it passed in 20 minutes on commit d2becfe.
 | `make final LEVEL=qm_slice` | `build/qm_slice/6_final.{odb,def,v,gds}`, each stage's database beside it |
 | `make views LEVEL=qm_slice` | hand-off views in `build/qm_slice/views`: netlist, SPEF, SDC, abstract LEF and Liberty at SS, TT and FF |
 | `make final LEVEL=qm_top` | the top to GDS, on the slice's views and GDS |
-| `make signoff` | both levels rebuilt to GDS and views, `signoff run` on each, and the project's own checks (hours) |
+| `make signoff` | both levels and the ECO revision rebuilt to GDS and views, `signoff run` on all four configurations, and the project's own checks on both revisions (hours) |
 | `make report LEVEL=...` | placed timing, cells, Vt split and utilization |
 | `make clock-report`, `make route-report` | clock latency and slack after the tree and after routing, SS and FF in sessions of their own |
 | `make model` | the Murphi models of the slice (outside CI) |
 | `make eco-rtl` | the reserved-minimum revision's RTL in `build/eco/rtl`, the base RTL with `eco/reserved_min.patch` applied |
 | `make mutant-proofs` | equivalence proofs of the top's surviving mutants (up to 20 minutes each) |
+| `make eco-layout` | the ECO revision's slice in `build/qm_slice_eco`: patch cells, placement and route on a copy of the base slice's final database, then the final stage |
+| `make eco-synth eco-views eco-top` | the ECO slice's resynthesized netlist (equivalence reference) and views, and the ECO top's database and GDS with the ECO slice inside |
+| `make check-eco`, `make check-eco-bad` | our own check of the ECO database against the base (cells added, moved, resized and removed, the clock tree), and its failing case |
+| `make handoff` | both revisions' hand-off views in `build/handoff/base` and `build/handoff/eco`, with a MANIFEST of SHA-1 sums |
 
 Early slice views let the top start while the slice routes: `EARLY_VIEWS=<folder>
 CORNER=SS LEVEL=qm_slice BUILD_DIR=build/qm_slice openroad -no_init -exit
@@ -144,5 +155,5 @@ be a link to a folder elsewhere; it is never committed.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, model page |
 | `runs/` | run table, run records and pictures |
-| `eco/` | the reserved-minimum revision's RTL patch and its make fragment |
+| `eco/` | the reserved-minimum revision: RTL patch, patch cells, layout script, ECO top and hand-off make fragments |
 | `tests/cases/` | inputs the project's own checks use |
