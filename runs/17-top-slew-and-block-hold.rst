@@ -65,10 +65,22 @@ IR read FAIL in the run only because the folder's pending list still held
 their rows, which sign-off reports as having nothing under them. Levels
 stays open, since the slice's last whole run is not a pass.
 
+Judged with run 15's slice
+--------------------------
+
+Run 15's slice (same abstract, signed off) was then put in place with its
+views and sign-off report, and ``--only
+lock,levels,slack,electrical,clocks,lvs,power,ir,parasitics,corners`` run
+again: levels, slack (+35.2 ps setup at SS, +4.5 ps hold at FF),
+electrical, clocks, power (313.9 mW) and IR drop pass. LVS failed only
+because the top's GDS still holds run 13's slice layout (``qm_slice is not
+drawn as in its library``); the final stage streams the slice's own GDS, so
+a top built on run 15 carries it.
+
 Not run here
 ------------
 
-DRC (run 12 passed 271 of 1,352 windows), the function checks, and the
-judgement with run 15's slice views, which were not ready. A clean
+DRC (run 12 passed 271 of 1,352 windows), the function checks, and LVS
+with a GDS streamed with run 15's slice. A clean
 ``make`` now also builds the top's tree with one north tap per slice
 column, which this run does not have.

@@ -15,8 +15,8 @@ registers are in `doc/interface.rst`.
 hold at FF, IR drop 0.42% VDD and 0.46% VSS, DRC, LVS, bench, mutants and
 coverage). The top of run 17 (run 14's routing with the routed hold stage
 run again) passes slack, slew, clocks, LVS, routing, power and IR drop in
-`--only` runs; its DRC was not run, its levels check is judged with run 15's
-slice below, and flat timing of the whole block still reads the north
+`--only` runs, and levels too once judged with run 15's slice in place; its
+DRC was not run, and flat timing of the whole block still reads the north
 strip's clock tail, which the clock trunk of this commit splits per slice
 column but which has not been routed yet. A clean `make` builds the top on
 run 15's views with that trunk, which has not been run. Every open item is
