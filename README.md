@@ -114,7 +114,7 @@ levels of the reserved-minimum revision after `make eco-rtl`; the slice from
 RTL through placement with the placed-design check (`make check-setup`), the
 floorplan and scan check (`make check-floorplan`) and its failing case; and
 `signoff run --early` on the placed slice and on the top's netlist. From a
-clean clone with an empty HOME it passed in 20 minutes on commit d2becfe.
+clean clone with an empty HOME it passed in 21 minutes on commit 9a1e5a7.
 
 ## Building
 
