@@ -104,8 +104,8 @@ set clock_target 595
 set clock_estimate_excess 70
 # The slice's own clk insertion at SS (mean over its registers, routed and
 # extracted with the cut resistances), so its clock pin needs the target
-# less this.
-set slice_clock_latency 267
+# less this (265.6 ps in run 15).
+set slice_clock_latency 265.6
 # Leaves of the north strip and of cfg_clk spanned up to 112 um with 20
 # flops, and their clock pins read up to 189 ps of slew at TT against 60
 # (run 12). Smaller clusters, and runs of registers at most 30 um long with a
