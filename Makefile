@@ -18,6 +18,8 @@ ifeq ($(LEVEL),qm_top)
 MACRO_SCRIPT := slice_row.tcl
 CTS_SCRIPT := clock_trunk.tcl
 ECO_INPUTS := $(SCRIPTS)/clock_trim.tcl
+REPAIR_INPUTS := $(SCRIPTS)/long_wires.tcl
+REPAIR_COMMAND := $(OPENROAD) $(SCRIPTS)/repair.tcl && $(OPENROAD) $(SCRIPTS)/long_wires.tcl
 HOLD_INPUTS := build/qm_slice/views/qm_slice_typical.lib build/qm_slice/views/qm_slice_fast.lib
 OPEN_INPUTS += build/qm_slice/views/qm_slice.lef build/qm_slice/views/qm_slice_slow.lib
 FINAL_INPUTS := build/qm_slice/6_final.gds
@@ -25,6 +27,8 @@ else
 MACRO_SCRIPT := macro_place.tcl
 CTS_SCRIPT := cts.tcl
 CTS_INPUTS := $(SCRIPTS)/scan_reorder.tcl
+REPAIR_INPUTS :=
+REPAIR_COMMAND := $(OPENROAD) $(SCRIPTS)/repair.tcl
 HOLD_INPUTS :=
 FINAL_INPUTS :=
 endif
@@ -66,7 +70,7 @@ floorplan: synth
 place: floorplan
 	$(call stage,3_1_global_place,$(BUILD_DIR)/2_floorplan.odb $(SCRIPTS)/global_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_1_global_place.odb,$(OPENROAD) $(SCRIPTS)/global_place.tcl,placement)
 	$(call stage,3_2_scan_stitch,$(BUILD_DIR)/3_1_global_place.odb $(SCRIPTS)/scan_stitch.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_2_scan_stitch.odb,$(OPENROAD) $(SCRIPTS)/scan_stitch.tcl,scan)
-	$(call stage,3_3_repair,$(BUILD_DIR)/3_2_scan_stitch.odb $(SCRIPTS)/repair.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_3_repair.odb,$(OPENROAD) $(SCRIPTS)/repair.tcl,placement)
+	$(call stage,3_3_repair,$(BUILD_DIR)/3_2_scan_stitch.odb $(SCRIPTS)/repair.tcl $(REPAIR_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/3_3_repair.odb,{ $(REPAIR_COMMAND); },placement)
 	$(call stage,3_4_detail_place,$(BUILD_DIR)/3_3_repair.odb $(SCRIPTS)/detail_place.tcl $(OPEN_INPUTS),$(BUILD_DIR)/3_place.odb,$(OPENROAD) $(SCRIPTS)/detail_place.tcl,placement)
 
 cts: place

@@ -78,6 +78,9 @@ set max_fanout 16
 # missed the routed wires down the 9.29 um channels, and the buffers it left
 # half-way down them read up to 0.389 ns at SS against 0.32 (run 12).
 set repair_slew_margin 25
+# Longest signal run between repeaters, in um. At the estimate's 32 ohm and
+# 0.17 fF per um, 150 um adds about 60 ps of wire delay.
+set long_wire_limit 150
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0
 set repair_tns_percent 5
