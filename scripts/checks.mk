@@ -164,8 +164,10 @@ mutant-proofs:
 	MUTANT_PROOF_SECONDS=$(MUTANT_PROOF_SECONDS) sh scripts/mutant_proofs.sh $(MUTANT_PROOFS_DIR) $(MUTANT_PROOF_CASES)
 
 # A head cache whose entry 0 never hits changes the dequeue results, so its
-# proof must find the difference.
+# proof must find the difference. A head bank that writes odd queues' words
+# to the even address below breaks the dequeue lemma, so that must fail.
 mutant-proofs-bad:
 	@mkdir -p $(MUTANT_PROOFS_DIR)
-	! MUTANT_PROOF_SECONDS=$(MUTANT_PROOF_SECONDS) sh scripts/mutant_proofs.sh $(MUTANT_PROOFS_DIR) bad_head_cache_entry0 > $(MUTANT_PROOFS_DIR)/bad.log
+	! MUTANT_PROOF_SECONDS=$(MUTANT_PROOF_SECONDS) sh scripts/mutant_proofs.sh $(MUTANT_PROOFS_DIR) bad_head_cache_entry0 bad_head_bank_address > $(MUTANT_PROOFS_DIR)/bad.log
 	grep -E '^FAIL  bad_head_cache_entry0: not equivalent, outputs differ in cycle [0-9]+' $(MUTANT_PROOFS_DIR)/bad.log
+	grep -E '^FAIL  bad_head_bank_address: dequeue lemma fails on gate in cycle [0-9]+' $(MUTANT_PROOFS_DIR)/bad.log

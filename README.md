@@ -70,14 +70,23 @@ The bench's functional checks (`signoff run --only
 lock,design,bench,mutants,coverage`) pass at both levels with 12 runs, and
 coverage is 100% of lines and branches at both levels. The slice's mutants
 are 30 of 30 and 20 of 20 in control logic. The top's are 28 of 30 and 19 of
-20, with three survivors. `make mutant-proofs` checks each against the RTL
-with a miter and ABC's property-directed reachability, with scan held off and
-the banks cut out: the head cache's valid bit set by reset
-(`qm_state_cache.v:39`) is proved equivalent; entry 0 of a ring-slot cache
-never hitting (`qm_slot_cache.v:61`) and a head bank written every cycle
-(`qm_sram_32x46.v:13`) stay undecided after 600 and 1,500 s, so the target
-fails and both remain listed. Its failing case, a head cache whose entry 0
-never hits, is found to differ in cycle 3.
+20, with three survivors. `make mutant-proofs` proves all three equivalent
+to the RTL for runs that start in reset, each on a miter with scan held off
+and the banks cut out or reduced: the head cache's valid bit set by reset
+(`qm_state_cache.v:39`) directly, and entry 0 of a ring-slot cache never
+hitting (`qm_slot_cache.v:61`) and a head bank written every cycle
+(`qm_sram_32x46.v:13`) under a lemma that the script first proves on the
+original and on the mutant, by one-step induction over the invariants in
+`scripts/mutant_lane_lemma.sv` and `scripts/mutant_dequeue_lemma.sv`. The
+lane lemma says a dequeue never looks up the ring slot opened one cycle
+earlier; the dequeue lemma says a head word taken from the bank reads the
+same as from a reference bank written only by the cache's write pulse. From
+an all-zero state without reset the ring-slot mutant does differ (after 512
+enqueues), which is why the earlier runs of property-directed reachability
+alone stayed undecided. In this session's run the three proofs took 35 s,
+2 s and 16 s, and the lemmas 358 s and 3 s. `make mutant-proofs-bad` checks
+that a head cache whose entry 0 never hits is found to differ (cycle 4) and
+that a head bank writing to the wrong address fails the dequeue lemma.
 
 The project's own checks (`make own-checks`, outside CI; `make
 own-checks-eco` for the ECO revision) on this session's builds: the
@@ -128,7 +137,7 @@ clean clone with an empty HOME it passed in 21 minutes on commit 9a1e5a7.
 | `make clock-report`, `make route-report` | clock latency and slack after the tree and after routing, SS and FF in sessions of their own |
 | `make model` | the Murphi models of the slice (outside CI) |
 | `make eco-rtl` | the reserved-minimum revision's RTL in `build/eco/rtl`, the base RTL with `eco/reserved_min.patch` applied |
-| `make mutant-proofs` | equivalence proofs of the top's surviving mutants (up to 20 minutes each) |
+| `make mutant-proofs` | equivalence proofs of the top's surviving mutants (about 7 minutes in all) |
 | `make eco-layout` | the ECO revision's slice in `build/qm_slice_eco`: patch cells, placement and route on a copy of the base slice's final database, then the final stage |
 | `make eco-synth eco-views eco-top` | the ECO slice's resynthesized netlist (equivalence reference) and views, and the ECO top's database and GDS with the ECO slice inside |
 | `make check-eco`, `make check-eco-bad` | our own check of the ECO database against the base (cells added, moved, resized and removed, the clock tree), and its failing case |
