@@ -573,7 +573,49 @@ foreach inst $new_cells {
 }
 puts "cells added: [llength $new_cells] ([llength $new_flops] flops), base cells [expr {$base_cells - $fillers}]"
 
-# Routing of every net the patch touched
+# Routing of every net the patch touched, and of the signal nets of the
+# cells that the new ones sit beside. Run 18's first route found no access
+# point on a base flop's D pin in the patch's rows (DRT-1231) after two of
+# its iterations, and the route that followed never cleared the spacing
+# errors they had left. Those neighbours are routed again from their guides.
+set neighbour_margin [ord::microns_to_dbu 1.0]
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] >= 0 || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  foreach new_cell $new_cells {
+    set new_box [$new_cell getBBox]
+    if {[$box xMax] >= [$new_box xMin] - $neighbour_margin && [$box xMin] <= [$new_box xMax] + $neighbour_margin
+        && [$box yMax] >= [$new_box yMin] - $neighbour_margin && [$box yMin] <= [$new_box yMax] + $neighbour_margin} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set clock_net 0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [[$sink getMTerm] getSigType] eq "CLOCK"} {
+        set clock_net 1
+        break
+      }
+    }
+    if {!$clock_net} {
+      dict set touched [$net getName] $net
+      incr neighbour_nets
+    }
+  }
+}
+puts "nets of neighbouring cells: $neighbour_nets"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
