@@ -20,7 +20,13 @@ CTS_SCRIPT := clock_trunk.tcl
 ECO_INPUTS := $(SCRIPTS)/clock_trim.tcl
 REPAIR_INPUTS := $(SCRIPTS)/long_wires.tcl
 REPAIR_COMMAND := $(OPENROAD) $(SCRIPTS)/repair.tcl && $(OPENROAD) $(SCRIPTS)/long_wires.tcl
-HOLD_INPUTS := build/qm_slice/views/qm_slice_typical.lib build/qm_slice/views/qm_slice_fast.lib
+HOLD_INPUTS := build/qm_slice/views/qm_slice_typical.lib build/qm_slice/views/qm_slice_fast.lib \
+  $(SCRIPTS)/slew_eco.tcl $(SCRIPTS)/slew_eco_extract.tcl
+# The routed result is checked for slew once more, and routed again in a
+# folder of its own if that added buffers.
+SLEW_COMMAND := && $(OPENROAD) $(SCRIPTS)/slew_eco.tcl \
+  && { [ ! -f $(BUILD_DIR)/slew/5_4_hold_grt.odb ] || { BUILD_DIR=$(BUILD_DIR)/slew $(OPENROAD) $(SCRIPTS)/hold_eco_route.tcl \
+  && cp $(BUILD_DIR)/slew/5_4_hold.odb $(BUILD_DIR)/5_4_hold.odb; }; }
 OPEN_INPUTS += build/qm_slice/views/qm_slice.lef build/qm_slice/views/qm_slice_slow.lib
 FINAL_INPUTS := build/qm_slice/6_final.gds
 else
@@ -30,6 +36,7 @@ CTS_INPUTS := $(SCRIPTS)/scan_reorder.tcl
 REPAIR_INPUTS :=
 REPAIR_COMMAND := $(OPENROAD) $(SCRIPTS)/repair.tcl
 HOLD_INPUTS :=
+SLEW_COMMAND :=
 FINAL_INPUTS :=
 endif
 
@@ -81,7 +88,7 @@ route: cts
 	$(call stage,5_1_grt,$(BUILD_DIR)/4_cts.odb $(SCRIPTS)/global_route.tcl $(OPEN_INPUTS),$(BUILD_DIR)/5_1_grt.odb,$(OPENROAD) $(SCRIPTS)/global_route.tcl,placement cts hold routing)
 	$(call stage,5_2_route,$(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl $(OPEN_INPUTS),$(BUILD_DIR)/5_route.odb,$(OPENROAD) $(SCRIPTS)/detail_route.tcl,placement cts hold routing)
 	$(call stage,5_3_eco,$(BUILD_DIR)/5_route.odb $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/route_eco_apply.tcl $(SCRIPTS)/extract.tcl $(ECO_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/5_3_eco.odb,$(OPENROAD) $(SCRIPTS)/route_eco.tcl,placement cts hold routing)
-	$(call stage,5_4_hold,$(BUILD_DIR)/5_3_eco.odb $(SCRIPTS)/hold_eco.tcl $(SCRIPTS)/hold_eco_extract.tcl $(SCRIPTS)/hold_eco_route.tcl $(SCRIPTS)/extract.tcl $(HOLD_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/5_4_hold.odb,{ $(OPENROAD) $(SCRIPTS)/hold_eco.tcl && $(OPENROAD) $(SCRIPTS)/hold_eco_route.tcl; },placement cts hold routing eco)
+	$(call stage,5_4_hold,$(BUILD_DIR)/5_3_eco.odb $(SCRIPTS)/hold_eco.tcl $(SCRIPTS)/hold_eco_extract.tcl $(SCRIPTS)/hold_eco_route.tcl $(SCRIPTS)/extract.tcl $(HOLD_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/5_4_hold.odb,{ $(OPENROAD) $(SCRIPTS)/hold_eco.tcl && $(OPENROAD) $(SCRIPTS)/hold_eco_route.tcl $(SLEW_COMMAND); },placement cts hold routing eco)
 
 final: route
 	$(call stage,6_final,$(BUILD_DIR)/5_4_hold.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/stream_gds.py $(FINAL_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/6_final.gds,$(OPENROAD) $(SCRIPTS)/final.tcl,final)
