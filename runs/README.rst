@@ -41,6 +41,10 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              fixed in the patch afterwards
 17  ``qm_top``               7ddc8f4    GDS, sign-off           +35.2     0         +4.5 FF   0        --    run 14 with the routed hold stage
                                                                                                              again; slew 0.287 ns; DRC not run
+18  ``qm_slice_eco``         69b5a0b    ECO detailed route,     --        --        --        0        612   ECO on run 15; route cut off by the
+                                        cut off                                                              machine's shutdown
+19  ``qm_top``               91a8657    GDS, sign-off, cut off  +45.1     0         +6.8 FF   0        --    slew 0.348 ns on 1 pin; IR 2.08%
+                                                                                                             VDD, 2.23% VSS; DRC not reported
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -60,7 +64,10 @@ slices' place, after its own routing on run 11's (the abstracts are the
 same), and its DRC was not run. Run 16's commit is that of its patch, and
 its base is run 13's slice. Run 17 keeps run 14's placement, tree and
 routing and runs only the routed hold stage again, with the hold stage of
-its commit.
+its commit. Run 18's DRC column holds the router's markers after its first
+pass. Run 19 is the first top built by ``make`` from an empty folder; the
+machine was shut down during its sign-off run's DRC and levels checks, so
+it is not in ``signoff.csv``.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
@@ -69,6 +76,7 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``11-slice-rebuild.rst``, ``12-top-third-route.rst``,
 ``13-slice-closure.rst``, ``14-top-clock-closure.rst``,
 ``15-slice-ir-and-loads.rst``, ``16-eco-reserved-minimum.rst``,
-``17-top-slew-and-block-hold.rst``.
+``17-top-slew-and-block-hold.rst``, ``18-eco-on-signed-off-slice.rst``,
+``19-top-clean-build.rst``.
 The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``,
 the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png``.

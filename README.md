@@ -13,14 +13,13 @@ registers are in `doc/interface.rst`.
 **Status: not signed off.** The slice of run 15 is signed off: its whole
 `signoff run` ends in SIGNOFF PASS (28 checks; +5.4 ps setup at SS, +4.5 ps
 hold at FF, IR drop 0.42% VDD and 0.46% VSS, DRC, LVS, bench, mutants and
-coverage). The top of run 17 (run 14's routing with the routed hold stage
-run again) passes slack, slew, clocks, LVS, routing, power and IR drop in
-`--only` runs, and levels too once judged with run 15's slice in place; its
-DRC was not run, and flat timing of the whole block still reads the north
-strip's clock tail, which the clock trunk of this commit splits per slice
-column but which has not been routed yet. A clean `make` builds the top on
-run 15's views with that trunk, which has not been run. Every open item is
-listed in `signoff/pending`.
+coverage). The top of run 19, the first built by `make` from an empty folder
+on those slice views, passed 25 checks of its whole run (+45.1 ps setup at
+SS, +6.8 ps hold at FF, IR drop 2.08% VDD and 2.23% VSS, LVS among them) and
+failed electrical on one pin (0.348 ns of slew against 0.32). The machine
+was shut down while its DRC and levels checks ran, and the build went with
+it, so the run is not recorded. The slew fix (commit 80e4aa6) has not been
+routed. Every open item is listed in `signoff/pending`.
 
 The reserved-minimum ECO revision has its layout stage (`make eco-layout`):
 69 cells added to a copy of the base slice's routed database, none moved,
@@ -50,8 +49,8 @@ Figures through the banks rest on typical-only models and are estimates.
 
 | target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (run 15, after 126 threshold swaps); top +35.2 ps at SS with run 13's slice views (run 17); flat see below | slice +5.1 ps at SS (run 16, third version, on run 13's slice); the second version's whole run read -61.7 ps on `rst_n` into the new register; top +20.1 ps with the second version |
-| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 15); top +18.0 ps SS, +9.6 ps TT, +4.5 ps FF (run 17) | slice +16.2 ps SS, +10.4 ps TT, +5.2 ps FF (run 16, third version); top as the base |
+| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (run 15, after 126 threshold swaps); top +45.1 ps at SS on run 15's slice views (run 19); flat see below | slice +5.1 ps at SS (run 16, third version, on run 13's slice); the second version's whole run read -61.7 ps on `rst_n` into the new register; top +20.1 ps with the second version |
+| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 15); top +17.8 ps SS, +12.4 ps TT, +6.8 ps FF (run 19) | slice +16.2 ps SS, +10.4 ps TT, +5.2 ps FF (run 16, third version); top as the base |
 | enqueue and dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 each | 16,000 each |
 | latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | enqueue 8, dequeue 6 |
 | slice utilization | 54% | 54.2% synthesized with scan flops and banks, 57.4% routed with repair, hold and clock buffers (run 15) | 69 cells more (run 16) |
@@ -60,11 +59,11 @@ Figures through the banks rest on typical-only models and are estimates.
 | SLVT share | at most 25% of cells | slice 1.1%, top 0.5%, whole block 1.1% (run 12) | -- |
 | slice cells | 50,000 (75,000 synthesized) | 33,847 synthesized (run 15) | 33,861 synthesized |
 | top's own cells | 28,000 (42,000 synthesized) | 16,258 synthesized | same top |
-| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers (run 14 with run 13's slices): 583.5 ps mean, 119.8 ps spread, from the north strip's tail; slice alone 265.6 ps mean, 53.1 ps spread (run 15) | slice alone 264.4 ps mean, 51.7 ps spread (run 16) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 15); top 2.23% with the slices' own drop inside, 313.6 mW in all (run 17) | slice 0.72% VDD, inherited from run 13's base (run 16); top 2.23% |
+| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers (run 14 with run 13's slices): 583.5 ps mean, 119.8 ps spread, from the north strip's tail; run 19's trim on extracted wires: top registers 595.1 ps mean (590.8 to 599.1), slice means 593.6 to 595.7 ps, flat not measured; slice alone 265.6 ps mean, 53.1 ps spread (run 15) | slice alone 264.4 ps mean, 51.7 ps spread (run 16) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 15); top 2.08% VDD, 2.23% VSS with the slices' own drop inside, each slice at 38.56 mW (run 19) | slice 0.72% VDD, inherited from run 13's base (run 16); top 2.23% |
 | port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; sdc, constrained and exceptions pass at both levels | the same |
-| slew | 0.32 ns | slice passes (run 15); top 0.287 ns worst (run 17) | passes at both levels (run 16) |
-| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 15); top LVS passes, DRC not run since run 12 | slice DRC and LVS pass; top LVS passes, DRC not run (run 16) |
+| slew | 0.32 ns | slice passes (run 15); top fails on one pin, 0.348 ns (run 19), fix not yet routed | passes at both levels (run 16) |
+| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 15); top LVS passes (run 19), DRC not reported since run 12 | slice DRC and LVS pass; top LVS passes, DRC not run (run 16) |
 
 The bench's functional checks (`signoff run --only
 lock,design,bench,mutants,coverage`) pass at both levels with 12 runs, and
@@ -83,28 +82,25 @@ earlier; the dequeue lemma says a head word taken from the bank reads the
 same as from a reference bank written only by the cache's write pulse. From
 an all-zero state without reset the ring-slot mutant does differ (after 512
 enqueues), which is why the earlier runs of property-directed reachability
-alone stayed undecided. In this session's run the three proofs took 35 s,
+alone stayed undecided. In the run on commit 595da9b the three proofs took 35 s,
 2 s and 16 s, and the lemmas 358 s and 3 s. `make mutant-proofs-bad` checks
 that a head cache whose entry 0 never hits is found to differ (cycle 4) and
 that a head bank writing to the wrong address fails the dequeue lemma.
 
 The project's own checks (`make own-checks`, outside CI; `make
-own-checks-eco` for the ECO revision) on this session's builds: the
-four-state check passes on both revisions' RTL, and the scan shift
-simulation passed all 7 chains of the ECO slice's first version (chain 5
-now 598 flops) and, last session, those of runs 13 and 14. Flat timing of
-run 17 with run 13's slices (func mode) reads hold +9.3 ps at SS, where run
-14 read -6.8 ps, since the routed hold stage now gives paths that start in a
-slice 20 ps more margin, the amount by which the slice's timing view reads
-its output registers' clock later than flat timing does. It still fails on
-setup at SS, -38.7 ps on a `scan_in` to `SI` path that sign-off takes at 0
-in func mode (the flat check must do the same), on hold at FF, -6.1 ps at
-the ring input ports, whose budget it references to the whole block's mean
-`cfg_clk` latency, and on the clock spread. Shift mode and the target check
-were not run on these builds. On runs 11 and 12, flat and slice-alone hold
-inside a slice differ by at most 0.3 ps, so the slice's hold margin needs
-no allowance for its context. Each own check has a failing case that is
-seen to fail, `make check-eco-bad` among them.
+own-checks-eco` for the ECO revision): the four-state check passes on both
+revisions' RTL, and the scan shift simulation passed all 60 top chains and
+all 7 slice chains on run 19 (run 15's slice), and all 7 chains of the ECO
+slice's first version (chain 5 then 598 flops). Flat timing loads each
+mode's SDC as sign-off does (func at 1.25 ns, shift at 10 ns, SS and FF).
+Its run on run 19 did not finish before the machine was shut down, so the
+last flat figures are run 17's, with run 13's slices and before the
+per-column clock taps and the long-wire repair: hold +9.3 ps at SS, -6.1 ps
+at FF from the `ring_in_data` ports, and 119.7 ps of clock spread. On runs
+11 and 12, flat and slice-alone hold inside a slice differ by at most
+0.3 ps, so the slice's hold margin needs no allowance for its context. Each
+own check has a failing case that is seen to fail, `make check-eco-bad`
+among them.
 
 ## Tools
 
