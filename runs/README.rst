@@ -45,6 +45,10 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                         cut off                                                              machine's shutdown
 19  ``qm_top``               91a8657    GDS, sign-off, cut off  +45.1     0         +6.8 FF   0        --    slew 0.348 ns on 1 pin; IR 2.08%
                                                                                                              VDD, 2.23% VSS; DRC not reported
+20  ``qm_slice``             80e4aa6    GDS, sign-off PASS      +5.4      0         +4.5 FF   0        0     clean build, run 15 exactly;
+                                                                                                             IR 0.42% VDD, 0.46% VSS
+21  ``qm_slice_eco``         80e4aa6    ECO on run 20, sign-off +5.3      0         +4.5 FF   0        0     69 cells added, 0 moved; IR fails
+                                                                                                             only on a stale pending row
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -67,7 +71,8 @@ routing and runs only the routed hold stage again, with the hold stage of
 its commit. Run 18's DRC column holds the router's markers after its first
 pass. Run 19 is the first top built by ``make`` from an empty folder; the
 machine was shut down during its sign-off run's DRC and levels checks, so
-it is not in ``signoff.csv``.
+it is not in ``signoff.csv``. Runs 20 and 21 ran on a new machine from an
+empty build folder.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
@@ -77,6 +82,7 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``13-slice-closure.rst``, ``14-top-clock-closure.rst``,
 ``15-slice-ir-and-loads.rst``, ``16-eco-reserved-minimum.rst``,
 ``17-top-slew-and-block-hold.rst``, ``18-eco-on-signed-off-slice.rst``,
-``19-top-clean-build.rst``.
+``19-top-clean-build.rst``, ``20-slice-clean-build.rst``,
+``21-eco-on-clean-slice.rst``.
 The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``,
 the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png``.

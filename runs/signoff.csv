@@ -20,19 +20,19 @@ qm_slice_eco,bench_deq_cells_per_kcycle,16000
 qm_slice_eco,bench_deq_latency_cycles,6
 qm_slice_eco,bench_enq_cells_per_kcycle,16000
 qm_slice_eco,bench_enq_latency_cycles,8
-qm_slice_eco,cell_area_um2,4664.16
+qm_slice_eco,cell_area_um2,4662.42
 qm_slice_eco,core_area_um2,10889.5
 qm_slice_eco,die_area_um2,11173.5
 qm_slice_eco,excepted_endpoints,540
 qm_slice_eco,exceptions,9
-qm_slice_eco,hold_slack_ns,0.005154
+qm_slice_eco,hold_slack_ns,0.004497
 qm_slice_eco,max_delays_ns,11.25
 qm_slice_eco,period_ns,1.25
-qm_slice_eco,power_mw,38.5691
-qm_slice_eco,setup_slack_ns,-0.061668
+qm_slice_eco,power_mw,38.5683
+qm_slice_eco,setup_slack_ns,0.005326
 qm_slice_eco,synth_cells,33861
 qm_slice_eco,timed_endpoints,19915
-qm_slice_eco,wire_length_um,203102
+qm_slice_eco,wire_length_um,202471
 qm_top,bench_deq_cells_per_kcycle,16000
 qm_top,bench_deq_latency_cycles,6
 qm_top,bench_enq_cells_per_kcycle,16000

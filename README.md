@@ -21,18 +21,19 @@ was shut down while its DRC and levels checks ran, and the build went with
 it, so the run is not recorded. The slew fix (commit 80e4aa6) has not been
 routed. Every open item is listed in `signoff/pending`.
 
-The reserved-minimum ECO revision has its layout stage (`make eco-layout`):
-69 cells added to a copy of the base slice's routed database, none moved,
-no clock cell touched, and equivalence with the resynthesized ECO RTL
-passes. It was applied to run 13's slice while run 15 built (run 16). The
-whole recorded run of the patch's second version passes 27 checks, DRC,
-LVS, frozen, bench and mutants among them, and failed setup by 61.7 ps on
-the core reset into the new register and IR drop with run 13's own 0.72%.
-The third version, with the reset out of the write select, passes frozen,
-equivalence, LVS, electrical and slack (+5.1 ps setup at SS, +5.2 ps hold
-at FF) in an `--only` run. The ECO top with the second version passes
-frozen, slack, clocks, LVS and IR drop. The ECO has not yet run on run 15's
-slice, so release 1.0 is not declared.
+On a new machine the slice was built again from an empty folder (run 20)
+and gave run 15's layout exactly: the same 17 recorded figures and SIGNOFF
+PASS with 28 checks.
+
+The reserved-minimum ECO revision is applied by a scripted stage (`make
+eco-layout`) to a copy of the base slice's routed database. On run 20's
+slice (run 21) it added 69 cells, moved none and touched no clock cell, and
+its whole recorded run passes 28 checks, DRC, LVS, frozen, equivalence with
+the resynthesized ECO RTL, bench, mutants and slack (+5.3 ps setup at SS,
++4.5 ps hold at FF) among them. It failed only IR drop's pending row for an
+earlier drop, which that run showed to be gone (0.42% VDD, 0.46% VSS), and
+the row is removed. The ECO top waits for the base top's next build, so
+release 1.0 is not declared.
 
 **RTL freeze.** The RTL is frozen at commit 795f956, the last commit that
 changed `rtl/`. The outline that goes with it: slice 52.92 x 211.14 um
@@ -49,21 +50,21 @@ Figures through the banks rest on typical-only models and are estimates.
 
 | target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (run 15, after 126 threshold swaps); top +45.1 ps at SS on run 15's slice views (run 19); flat see below | slice +5.1 ps at SS (run 16, third version, on run 13's slice); the second version's whole run read -61.7 ps on `rst_n` into the new register; top +20.1 ps with the second version |
-| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 15); top +17.8 ps SS, +12.4 ps TT, +6.8 ps FF (run 19) | slice +16.2 ps SS, +10.4 ps TT, +5.2 ps FF (run 16, third version); top as the base |
+| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (run 15, after 126 threshold swaps); top +45.1 ps at SS on run 15's slice views (run 19); flat see below | slice +5.3 ps at SS (run 21); top not yet built on it (run 16's ECO top with the second version: +20.1 ps) |
+| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 15); top +17.8 ps SS, +12.4 ps TT, +6.8 ps FF (run 19) | slice +18.3 ps SS, +11.1 ps TT, +4.5 ps FF (run 21); top not yet built on it |
 | enqueue and dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 each | 16,000 each |
 | latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | enqueue 8, dequeue 6 |
-| slice utilization | 54% | 54.2% synthesized with scan flops and banks, 57.4% routed with repair, hold and clock buffers (run 15) | 69 cells more (run 16) |
-| ECO size | at most 250 cells added or moved, no clock cell changed | -- | 69 added, 0 moved, resized or removed; 0 of 714 clock-tree cells changed; 8 new flops on 5 existing leaves (`make check-eco`, run 16) |
+| slice utilization | 54% | 54.2% synthesized with scan flops and banks, 57.4% routed with repair, hold and clock buffers (run 15) | 69 cells more, 57.5% routed (run 21) |
+| ECO size | at most 250 cells added or moved, no clock cell changed | -- | 69 added, 0 moved, resized or removed; 0 of 714 clock-tree cells changed; 8 new flops on existing leaves (`make check-eco`, run 21) |
 | channels between slices | at most 12 um | 9.29 um (run 05) | same top |
 | SLVT share | at most 25% of cells | slice 1.1%, top 0.5%, whole block 1.1% (run 12) | -- |
 | slice cells | 50,000 (75,000 synthesized) | 33,847 synthesized (run 15) | 33,861 synthesized |
 | top's own cells | 28,000 (42,000 synthesized) | 16,258 synthesized | same top |
-| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers (run 14 with run 13's slices): 583.5 ps mean, 119.8 ps spread, from the north strip's tail; run 19's trim on extracted wires: top registers 595.1 ps mean (590.8 to 599.1), slice means 593.6 to 595.7 ps, flat not measured; slice alone 265.6 ps mean, 53.1 ps spread (run 15) | slice alone 264.4 ps mean, 51.7 ps spread (run 16) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 15); top 2.08% VDD, 2.23% VSS with the slices' own drop inside, each slice at 38.56 mW (run 19) | slice 0.72% VDD, inherited from run 13's base (run 16); top 2.23% |
+| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers (run 14 with run 13's slices): 583.5 ps mean, 119.8 ps spread, from the north strip's tail; run 19's trim on extracted wires: top registers 595.1 ps mean (590.8 to 599.1), slice means 593.6 to 595.7 ps, flat not measured; slice alone 265.6 ps mean, 53.1 ps spread (run 15) | slice alone 265.6 ps mean, 53.0 ps spread (run 21) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 15); top 2.08% VDD, 2.23% VSS with the slices' own drop inside, each slice at 38.56 mW (run 19) | slice 0.42% VDD, 0.46% VSS (run 21); top not yet built on it |
 | port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; sdc, constrained and exceptions pass at both levels | the same |
-| slew | 0.32 ns | slice passes (run 15); top fails on one pin, 0.348 ns (run 19), fix not yet routed | passes at both levels (run 16) |
-| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 15); top LVS passes (run 19), DRC not reported since run 12 | slice DRC and LVS pass; top LVS passes, DRC not run (run 16) |
+| slew | 0.32 ns | slice passes (run 15); top fails on one pin, 0.348 ns (run 19), fix not yet routed | slice passes (run 21) |
+| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 15); top LVS passes (run 19), DRC not reported since run 12 | slice DRC and LVS pass (run 21); top not yet built on it |
 
 The bench's functional checks (`signoff run --only
 lock,design,bench,mutants,coverage`) pass at both levels with 12 runs, and
@@ -119,7 +120,8 @@ levels of the reserved-minimum revision after `make eco-rtl`; the slice from
 RTL through placement with the placed-design check (`make check-setup`), the
 floorplan and scan check (`make check-floorplan`) and its failing case; and
 `signoff run --early` on the placed slice and on the top's netlist. From a
-clean clone with an empty HOME it passed in 21 minutes on commit 9a1e5a7.
+clean clone with an empty HOME it passed in 25 minutes on commit 80e4aa6,
+beside a slice build.
 
 ## Building
 
