@@ -48,7 +48,8 @@ it::
 
   fail pending/*: nothing fails under the pending row qm_slice_eco:ir: remove the row
 
-The row is removed. Every other check passes, DRC, LVS, frozen,
+The row is removed, and ``--only lock,ir`` then passes (2 of 2 IR items,
+913 s). Every other check passes, DRC, LVS, frozen,
 equivalence with the resynthesized ECO RTL, slack, bench (16 runs),
 coverage, mutants and gate-level simulation among them. The admission path
 costs nothing at the slice's worst path: setup at SS is +5.3 ps against
