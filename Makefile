@@ -186,7 +186,7 @@ signoff-slice-eco:
 signoff-top-eco:
 	signoff run signoff/qm_top_eco.toml -j 6
 
-own-checks: own-sim-checks own-sim-checks-bad own-sta-checks own-sta-checks-bad
+own-checks: own-sim-checks own-sim-checks-bad own-sta-checks own-sta-checks-bad own-drc-checks
 
 # The same checks on the reserved-minimum revision, and its change report
 own-checks-eco:
@@ -197,6 +197,7 @@ own-checks-eco:
 	$(MAKE) targets TARGETS_SLICE_DB=build/qm_slice_eco/6_final.odb TARGETS_TOP_DB=build/qm_top_eco/6_final.odb CHECKS_DIR=build/checks_sta_eco || status=1; \
 	$(MAKE) eco-rtl && sh scripts/four_state.sh build/checks_sim_eco/four_state build/eco/rtl || status=1; \
 	$(MAKE) check-eco check-eco-bad || status=1; \
+	$(MAKE) drc-nested-banks DRC_VIOLATIONS=build/signoff/qm_top_eco/drc/violations.txt DRC_SLICE_DEF=build/qm_slice_eco/6_final.def || status=1; \
 	exit $$status
 
 clean:

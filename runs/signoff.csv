@@ -37,16 +37,16 @@ qm_top,bench_deq_cells_per_kcycle,16000
 qm_top,bench_deq_latency_cycles,6
 qm_top,bench_enq_cells_per_kcycle,16000
 qm_top,bench_enq_latency_cycles,8
-qm_top,cell_area_um2,2550.23
+qm_top,cell_area_um2,2588.75
 qm_top,core_area_um2,128489
 qm_top,die_area_um2,129314
 qm_top,excepted_endpoints,180
 qm_top,exceptions,17
-qm_top,hold_slack_ns,-0.012292
+qm_top,hold_slack_ns,0.00675
 qm_top,max_delays_ns,11.25
 qm_top,period_ns,1.25
-qm_top,power_mw,5.23524
-qm_top,setup_slack_ns,0.04257
+qm_top,power_mw,313.935
+qm_top,setup_slack_ns,0.045976
 qm_top,synth_cells,16258
 qm_top,timed_endpoints,12306
-qm_top,wire_length_um,277635
+qm_top,wire_length_um,281638

@@ -271,8 +271,8 @@ set pattern {(?n)^clk registers (\d+): mean latency (-?[\d.]+) ps, min (-?[\d.]+
 if {$text eq ""} {
   row "clk skew" "at most $skew_limit ps" "missing $latency_report" 0
   row "clk mean insertion delay" "$latency_target +/- $latency_tolerance ps" "unread" 0
-} elseif {![regexp {(?n)^flat timing of qm_top at SS$} $text]} {
-  row "clk skew" "at most $skew_limit ps" "no slow-corner flat timing in $latency_report" 0
+} elseif {![regexp {(?n)^flat timing of qm_top, func mode at SS$} $text]} {
+  row "clk skew" "at most $skew_limit ps" "no functional flat timing at SS in $latency_report" 0
   row "clk mean insertion delay" "$latency_target +/- $latency_tolerance ps" "unread" 0
 } elseif {![regexp $pattern $text -> registers mean minimum maximum spread]} {
   row "clk skew" "at most $skew_limit ps" "no clk latency line in $latency_report" 0

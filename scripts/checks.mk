@@ -171,3 +171,25 @@ mutant-proofs-bad:
 	! MUTANT_PROOF_SECONDS=$(MUTANT_PROOF_SECONDS) sh scripts/mutant_proofs.sh $(MUTANT_PROOFS_DIR) bad_head_cache_entry0 bad_head_bank_address > $(MUTANT_PROOFS_DIR)/bad.log
 	grep -E '^FAIL  bad_head_cache_entry0: not equivalent, outputs differ in cycle [0-9]+' $(MUTANT_PROOFS_DIR)/bad.log
 	grep -E '^FAIL  bad_head_bank_address: dequeue lemma fails on gate in cycle [0-9]+' $(MUTANT_PROOFS_DIR)/bad.log
+
+# DRC markers of the top that lie on the banks inside the slices
+
+DRC_VIOLATIONS ?= build/signoff/qm_top/drc/violations.txt
+DRC_SLICE_DEF ?= build/qm_slice/6_final.def
+
+.PHONY: drc-nested-banks drc-nested-banks-bad own-drc-checks
+
+# The top's deck sees the banks inside qm_slice without their pins, so the
+# M4 landings of the slice's bank vias break M4.W.3 there and nowhere else.
+drc-nested-banks:
+	python3 scripts/drc_nested_banks.py --violations $(DRC_VIOLATIONS) --top-def build/qm_top/6_final.def \
+	  --slice-def $(DRC_SLICE_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# a marker in the channel between slices 0 and 1 must fail
+drc-nested-banks-bad:
+	@mkdir -p build/checks_drc
+	! python3 scripts/drc_nested_banks.py --violations tests/cases/drc_nested_banks_bad.txt --top-def build/qm_top/6_final.def \
+	  --slice-def $(DRC_SLICE_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef > build/checks_drc/bad.log
+	grep -F 'FAIL  1 markers of M4.W.3 lie outside the slices' build/checks_drc/bad.log
+
+own-drc-checks: drc-nested-banks drc-nested-banks-bad
