@@ -148,8 +148,20 @@ set route_threads 14
 # at every corner. It covers the few picoseconds by which the new cells' own
 # wires and flat timing read hold worse than this session does.
 set route_hold_margin 5
-# more margin for hold paths that start in a hard block, in ps
-set route_hold_block_margin 20
+# More margin for hold paths that start in a slice, in ps. A slice's timing
+# view has one arc from its clock pin to each output, taken from the latest
+# path, so flat timing reads these paths earlier than this session does.
+# Run 22 at FF: +25.3 ps here and -16.9 ps flat from slice 3's enq_rsp_drop[1]
+# into slot_transport[7], and 41.3 and 42.3 ps of difference on slice 4's
+# two worst outputs. The margin covers 42.3 ps less the 5 ps above, rounded up.
+set route_hold_block_margin 40
+# More margin for hold paths from the ring's input ports, in ps. Their
+# budgets count from the mean cfg_clk arrival, which sign-off of the top
+# takes over the top's own registers and flat timing over all of them: 243.3
+# against 223.2 ps at FF in run 22 (371.0 against 340.8 ps at SS, where the
+# paths have 38 ps to spare). Flat read -10.5 ps where this session read
+# +8.9 ps on ring_in_data[0].
+set route_hold_port_margins {cfg_clk 25}
 # Slew limit of the same repair, 10% under the library's 320 ps, in ps, and
 # the buffer it puts at the driver of a net over it
 set route_slew_limit 288

@@ -86,20 +86,31 @@ set hold_buffer BUFx2_ASAP7_75t_R
 # setup at SS, which the pin must have to spare.
 set buffer_hold_delay 10
 set buffer_setup_delay 40
-# A slice's timing view gives the clock to its output registers about 20 ps
-# later than flat timing of the same path at SS (run 14: 334.8 ps from the
-# slice's clock pin to enq_rsp_addr[24] in the view, 314.5 ps flat), so hold
-# paths that start in a hard block get that much more margin.
+# Hard blocks and ports are read here through budgets that flat timing of
+# the whole block reads later, so their hold paths get more margin (the
+# values and their derivation are in the level's settings).
 set block_masters [expr {[info exists hard_blocks] ? $hard_blocks : {}}]
+set port_margins [expr {[info exists route_hold_port_margins] ? $route_hold_port_margins : {}}]
+set widest_margin $route_hold_block_margin
+dict for {clock extra} $port_margins {
+  set widest_margin [expr {max($widest_margin, $extra)}]
+}
 set short_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$route_hold_margin + $route_hold_block_margin}] \
+foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$route_hold_margin + $widest_margin}] \
     -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path_end endpoint]
   set slack [get_property $path_end slack]
   set margin $route_hold_margin
-  set start_cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+  set start [get_property $path_end startpoint]
+  set start_cell [get_cells -quiet -of_objects $start]
   if {$start_cell ne "" && [get_property $start_cell ref_name] in $block_masters} {
     set margin [expr {$route_hold_margin + $route_hold_block_margin}]
+  }
+  if {[$start is_top_level_port]} {
+    set clock [get_property $path_end startpoint_clock]
+    if {$clock ne "" && [dict exists $port_margins [get_property $clock full_name]]} {
+      set margin [expr {$route_hold_margin + [dict get $port_margins [get_property $clock full_name]]}]
+    }
   }
   if {$slack < $margin} {
     dict set short_pins [get_full_name $pin] [list $pin $slack $margin]
