@@ -47,8 +47,14 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              VDD, 2.23% VSS; DRC not reported
 20  ``qm_slice``             80e4aa6    GDS, sign-off PASS      +5.4      0         +4.5 FF   0        0     clean build, run 15 exactly;
                                                                                                              IR 0.42% VDD, 0.46% VSS
-21  ``qm_slice_eco``         80e4aa6    ECO on run 20, sign-off +5.3      0         +4.5 FF   0        0     69 cells added, 0 moved; IR fails
-                                                                                                             only on a stale pending row
+21  ``qm_slice_eco``         80e4aa6    ECO on run 20, sign-off +5.3      0         +4.5 FF   0        0     69 cells added, 0 moved; PASS once
+                                                                                                             its stale IR row was removed
+22  ``qm_top``               80e4aa6    GDS, sign-off           +46.0     0         +6.7 FF   0        4,313 slew 0.287 ns; IR 2.08%/2.22%; DRC
+                                                                                                             markers all at nested bank vias
+23  ``qm_top``               c0dd21c    GDS, partial sign-off   +45.8     0         +6.8 FF   0        --    run 22 with larger hold margins;
+                                                                                                             flat hold +17.4 SS, +1.5 ps FF
+24  ``qm_top_eco``           80e4aa6    GDS, sign-off           +44.5     0         +6.7 FF   0        4,313 ECO top on runs 21 and 22; fails
+                                                                                                             only DRC, as run 22
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -72,7 +78,11 @@ its commit. Run 18's DRC column holds the router's markers after its first
 pass. Run 19 is the first top built by ``make`` from an empty folder; the
 machine was shut down during its sign-off run's DRC and levels checks, so
 it is not in ``signoff.csv``. Runs 20 and 21 ran on a new machine from an
-empty build folder.
+empty build folder. Run 22's DRC column counts the M4.W.3 markers that
+lie on the bank via landings inside the slices, which the top's deck reads
+without the banks' pins. Run 23 reruns run 22's routed hold stage and what
+follows it, and ran sign-off's timing checks alone; its flat figures are
+those of ``make flat-timing``.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
@@ -83,6 +93,8 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``15-slice-ir-and-loads.rst``, ``16-eco-reserved-minimum.rst``,
 ``17-top-slew-and-block-hold.rst``, ``18-eco-on-signed-off-slice.rst``,
 ``19-top-clean-build.rst``, ``20-slice-clean-build.rst``,
-``21-eco-on-clean-slice.rst``.
+``21-eco-on-clean-slice.rst``, ``22-top-signoff.rst``,
+``23-top-flat-hold-margins.rst``, ``24-eco-top.rst``.
 The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``,
-the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png``.
+the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png`` (the top of
+run 23).

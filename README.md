@@ -10,30 +10,39 @@ registers are in `doc/interface.rst`.
 
 ![qm_top routed](runs/qm_top_routed.png)
 
-**Status: not signed off.** The slice of run 15 is signed off: its whole
+**Status: not signed off.** The slice is signed off: run 20, built by
+`make` from an empty folder, gives run 15's layout exactly, and its whole
 `signoff run` ends in SIGNOFF PASS (28 checks; +5.4 ps setup at SS, +4.5 ps
 hold at FF, IR drop 0.42% VDD and 0.46% VSS, DRC, LVS, bench, mutants and
-coverage). The top of run 19, the first built by `make` from an empty folder
-on those slice views, passed 25 checks of its whole run (+45.1 ps setup at
-SS, +6.8 ps hold at FF, IR drop 2.08% VDD and 2.23% VSS, LVS among them) and
-failed electrical on one pin (0.348 ns of slew against 0.32). The machine
-was shut down while its DRC and levels checks ran, and the build went with
-it, so the run is not recorded. The slew fix (commit 80e4aa6) has not been
-routed. Every open item is listed in `signoff/pending`.
+coverage). The reserved-minimum ECO slice on it (run 21) is signed off too:
+its whole recorded run ends in SIGNOFF PASS with 29 checks.
 
-On a new machine the slice was built again from an empty folder (run 20)
-and gave run 15's layout exactly: the same 17 recorded figures and SIGNOFF
-PASS with 28 checks.
+The top of run 22, built by `make` on run 20's slice views, passed 26 checks
+of its whole recorded run: +46.0 ps setup at SS, +6.7 ps hold at FF, worst
+slew 0.287 ns, IR drop 2.08% VDD and 2.22% VSS, LVS, levels on the slice's
+report. Electrical and levels failed only on pending rows for run 19, which
+are removed. DRC is open on one rule: its 4,313 M4.W.3 markers are all on
+the M4 landings of the slices' bank vias, inside the banks' footprints.
+The top's deck reads the banks nested in the slice without the LEF pins
+that the slice's own run draws for the same GDS, where DRC passes. That row
+begins with `tool:`, and `make drc-nested-banks` stands in for it.
+The ECO top on runs 21 and 22 (run 24) passed 29 checks of its whole run
+and failed only DRC, on the same markers, before that row was written.
 
-The reserved-minimum ECO revision is applied by a scripted stage (`make
-eco-layout`) to a copy of the base slice's routed database. On run 20's
-slice (run 21) it added 69 cells, moved none and touched no clock cell, and
-its whole recorded run passes 28 checks, DRC, LVS, frozen, equivalence with
-the resynthesized ECO RTL, bench, mutants and slack (+5.3 ps setup at SS,
-+4.5 ps hold at FF) among them. It failed only IR drop's pending row for an
-earlier drop, which that run showed to be gone (0.42% VDD, 0.46% VSS), and
-the row is removed. The ECO top waits for the base top's next build, so
-release 1.0 is not declared.
+Flat timing of the whole block (both modes, SS and FF) passes setup and
+every slice endpoint, and the clock targets pass (clk spread 55.2 ps, mean
+584.7 ps). It fails hold at the top: -16.9 ps at FF from the slices'
+response outputs, which the slice's timing view reads about 42 ps later than
+flat timing, and -10.5 ps at FF from the ring's input ports. The top's
+routed hold stage now gives both kinds of path more margin (commit c0dd21c,
+derivation in `flow/qm_top/config.tcl`). Run 23 reran that stage on run
+22's database: flat timing then passes in both modes at SS and FF (hold
++17.4 ps at SS and +1.5 ps at FF in func), the targets pass, and
+sign-off's timing checks pass (+45.8 ps setup, +6.8 ps hold at FF). Run 23
+has not had a whole sign-off run, and the ECO top has not been signed off
+on it.
+Every open item is listed in `signoff/pending`, and release 1.0 is not
+declared.
 
 **RTL freeze.** The RTL is frozen at commit 795f956, the last commit that
 changed `rtl/`. The outline that goes with it: slice 52.92 x 211.14 um
@@ -50,8 +59,8 @@ Figures through the banks rest on typical-only models and are estimates.
 
 | target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (run 15, after 126 threshold swaps); top +45.1 ps at SS on run 15's slice views (run 19); flat see below | slice +5.3 ps at SS (run 21); top not yet built on it (run 16's ECO top with the second version: +20.1 ps) |
-| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 15); top +17.8 ps SS, +12.4 ps TT, +6.8 ps FF (run 19) | slice +18.3 ps SS, +11.1 ps TT, +4.5 ps FF (run 21); top not yet built on it |
+| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (run 15, after 126 threshold swaps); top +46.0 ps at SS on run 20's slice views (run 22), +45.8 ps (run 23); flat +3.6 ps (run 22) and +3.3 ps (run 23) at SS | slice +5.3 ps at SS (run 21); top +44.5 ps at SS (run 24) |
+| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 15); top +17.9 ps SS, +12.5 ps TT, +6.7 ps FF (run 22) and +17.7, +12.3, +6.8 ps (run 23); flat -3.7 ps SS, -16.9 ps FF (run 22), +17.4 ps SS, +1.5 ps FF (run 23) | slice +18.3 ps SS, +11.1 ps TT, +4.5 ps FF (run 21); top +17.9 ps SS, +12.5 ps TT, +6.7 ps FF (run 24) |
 | enqueue and dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 each | 16,000 each |
 | latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | enqueue 8, dequeue 6 |
 | slice utilization | 54% | 54.2% synthesized with scan flops and banks, 57.4% routed with repair, hold and clock buffers (run 15) | 69 cells more, 57.5% routed (run 21) |
@@ -60,11 +69,11 @@ Figures through the banks rest on typical-only models and are estimates.
 | SLVT share | at most 25% of cells | slice 1.1%, top 0.5%, whole block 1.1% (run 12) | -- |
 | slice cells | 50,000 (75,000 synthesized) | 33,847 synthesized (run 15) | 33,861 synthesized |
 | top's own cells | 28,000 (42,000 synthesized) | 16,258 synthesized | same top |
-| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers (run 14 with run 13's slices): 583.5 ps mean, 119.8 ps spread, from the north strip's tail; run 19's trim on extracted wires: top registers 595.1 ps mean (590.8 to 599.1), slice means 593.6 to 595.7 ps, flat not measured; slice alone 265.6 ps mean, 53.1 ps spread (run 15) | slice alone 265.6 ps mean, 53.0 ps spread (run 21) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 15); top 2.08% VDD, 2.23% VSS with the slices' own drop inside, each slice at 38.56 mW (run 19) | slice 0.42% VDD, 0.46% VSS (run 21); top not yet built on it |
+| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers: 584.7 ps mean, 55.2 ps spread (561.5 to 616.8), top registers 595.1 ps mean (run 22, `make targets` passes); slice alone 265.6 ps mean, 53.1 ps spread (run 15) | slice alone 265.6 ps mean, 53.0 ps spread (run 21) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 15); top 2.08% VDD, 2.22% VSS with the slices' own drop inside (run 22) | slice 0.42% VDD, 0.46% VSS (run 21); top 2.08% VDD, 2.23% VSS (run 24) |
 | port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; sdc, constrained and exceptions pass at both levels | the same |
-| slew | 0.32 ns | slice passes (run 15); top fails on one pin, 0.348 ns (run 19), fix not yet routed | slice passes (run 21) |
-| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 15); top LVS passes (run 19), DRC not reported since run 12 | slice DRC and LVS pass (run 21); top not yet built on it |
+| slew | 0.32 ns | slice passes (run 15); top passes, worst 0.287 ns (run 22) | slice passes (run 21) |
+| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 15); top LVS passes; DRC open on M4.W.3 at the nested banks' via landings only, a `tool:` row (run 22) | slice DRC and LVS pass (run 21); top LVS passes, DRC as the base (run 24) |
 
 The bench's functional checks (`signoff run --only
 lock,design,bench,mutants,coverage`) pass at both levels with 12 runs, and
@@ -89,19 +98,17 @@ that a head cache whose entry 0 never hits is found to differ (cycle 4) and
 that a head bank writing to the wrong address fails the dequeue lemma.
 
 The project's own checks (`make own-checks`, outside CI; `make
-own-checks-eco` for the ECO revision): the four-state check passes on both
-revisions' RTL, and the scan shift simulation passed all 60 top chains and
-all 7 slice chains on run 19 (run 15's slice), and all 7 chains of the ECO
-slice's first version (chain 5 then 598 flops). Flat timing loads each
-mode's SDC as sign-off does (func at 1.25 ns, shift at 10 ns, SS and FF).
-Its run on run 19 did not finish before the machine was shut down, so the
-last flat figures are run 17's, with run 13's slices and before the
-per-column clock taps and the long-wire repair: hold +9.3 ps at SS, -6.1 ps
-at FF from the `ring_in_data` ports, and 119.7 ps of clock spread. On runs
-11 and 12, flat and slice-alone hold inside a slice differ by at most
-0.3 ps, so the slice's hold margin needs no allowance for its context. Each
-own check has a failing case that is seen to fail, `make check-eco-bad`
-among them.
+own-checks-eco` for the ECO revision) on run 22 with run 20's slice: the
+scan shift simulation passes all 60 top chains and all 7 slice chains, the
+four-state check passes, and the targets pass (utilization, channels, SLVT
+share, clock spread and mean insertion delay, pin sides and layers). Flat
+timing loads each mode's SDC as sign-off does (func at 1.25 ns, shift at
+10 ns, SS and FF) and fails on the hold paths above. `make
+drc-nested-banks` places every M4.W.3 marker of the top's DRC inside a bank
+of a slice. Each own check has a failing case that is seen to fail, `make
+check-eco-bad` among them. On runs 11 and 12, flat and slice-alone hold
+inside a slice differ by at most 0.3 ps, so the slice's hold margin needs no
+allowance for its context.
 
 ## Tools
 
@@ -158,7 +165,7 @@ be a link to a folder elsewhere; it is never committed.
 | `model/` | Murphi models and their make fragment |
 | `constraints/` | SDC by level and mode |
 | `flow/` | stage scripts and per-level settings |
-| `scripts/` | the project's own checks: floorplan and scan, scan shift, four-state reset, flat timing, targets |
+| `scripts/` | the project's own checks: floorplan and scan, scan shift, four-state reset, flat timing, targets, the top's DRC markers on the nested banks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, review table, model page |
 | `runs/` | run table, run records and pictures |
