@@ -89,10 +89,20 @@ earlier (the top's clk registers' mean is 396.6 ps at FF, all registers'
 Not run here
 ------------
 
-The whole sign-off run, with DRC, LVS and IR drop, was not run on this
-build, nor were the scan shift simulation and the four-state check. The
-build was moved into the project's build folder, so ``make`` takes it as
-the top of commit c0dd21c. The slice's routed hold stage reads the same
+After the build was moved into the project's build folder, sign-off ran
+every check that reads the layout but DRC (``--only`` with 23 checks, in a
+folder of its own): all 23 pass, among them LVS, routing, IR drop (2.08%
+VDD, 2.23% VSS), power (313.9 mW), electrical, slack (+45.8 ps setup, +6.8
+ps hold at FF) and levels on run 20's slice report::
+
+  SIGNOFF PARTIAL qm_top (not signed off): 23 passed; not run: bench, coverage,
+  mutants, crossings, frozen, antenna, drc, rebuilt, goals, faults, record
+
+The scan shift simulation passes all 60 top chains on this netlist. DRC,
+bench, coverage, mutants and crossings were not run on this build, and no
+whole run was made, so nothing of run 23 is recorded in ``signoff.csv``. The
+build folder holds run 23, and ``make`` takes it as the top of commit
+c0dd21c. The slice's routed hold stage reads the same
 script, so a ``make`` of the slice runs that stage again, with the same
 settings as before. The ECO top was built again on this top (``make
 eco-top``) and has not been signed off.

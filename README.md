@@ -29,7 +29,7 @@ begins with `tool:`, and `make drc-nested-banks` stands in for it.
 The ECO top on runs 21 and 22 (run 24) passed 29 checks of its whole run
 and failed only DRC, on the same markers, before that row was written.
 
-Flat timing of the whole block (both modes, SS and FF) passes setup and
+Flat timing of run 22 over the whole block (both modes, SS and FF) passes setup and
 every slice endpoint, and the clock targets pass (clk spread 55.2 ps, mean
 584.7 ps). It fails hold at the top: -16.9 ps at FF from the slices'
 response outputs, which the slice's timing view reads about 42 ps later than
@@ -38,9 +38,11 @@ routed hold stage now gives both kinds of path more margin (commit c0dd21c,
 derivation in `flow/qm_top/config.tcl`). Run 23 reran that stage on run
 22's database: flat timing then passes in both modes at SS and FF (hold
 +17.4 ps at SS and +1.5 ps at FF in func), the targets pass, and
-sign-off's timing checks pass (+45.8 ps setup, +6.8 ps hold at FF). Run 23
-has not had a whole sign-off run, and the ECO top has not been signed off
-on it.
+23 of sign-off's checks pass, all but DRC of those that read the layout
+(+45.8 ps setup, +6.8 ps hold at FF, LVS, IR drop 2.08% and 2.23%, levels).
+Run 23's DRC, and a whole run of it and of the ECO top built on it, have
+not been made. `make handoff` wrote both revisions' views from run 23's top
+and runs 20 and 21's slices.
 Every open item is listed in `signoff/pending`, and release 1.0 is not
 declared.
 
@@ -103,7 +105,9 @@ scan shift simulation passes all 60 top chains and all 7 slice chains, the
 four-state check passes, and the targets pass (utilization, channels, SLVT
 share, clock spread and mean insertion delay, pin sides and layers). Flat
 timing loads each mode's SDC as sign-off does (func at 1.25 ns, shift at
-10 ns, SS and FF) and fails on the hold paths above. `make
+10 ns, SS and FF). It fails on run 22 on the hold paths above and passes on
+run 23 in both modes at both corners, where the targets and the scan shift
+simulation pass too. `make
 drc-nested-banks` places every M4.W.3 marker of the top's DRC inside a bank
 of a slice. Each own check has a failing case that is seen to fail, `make
 check-eco-bad` among them. On runs 11 and 12, flat and slice-alone hold
@@ -127,8 +131,8 @@ levels of the reserved-minimum revision after `make eco-rtl`; the slice from
 RTL through placement with the placed-design check (`make check-setup`), the
 floorplan and scan check (`make check-floorplan`) and its failing case; and
 `signoff run --early` on the placed slice and on the top's netlist. From a
-clean clone with an empty HOME it passed in 25 minutes on commit 80e4aa6,
-beside a slice build.
+clean clone with an empty HOME it passed in 23 minutes on commit 823c08b,
+beside a sign-off run.
 
 ## Building
 
