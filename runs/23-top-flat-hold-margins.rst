@@ -98,9 +98,16 @@ ps hold at FF) and levels on run 20's slice report::
   SIGNOFF PARTIAL qm_top (not signed off): 23 passed; not run: bench, coverage,
   mutants, crossings, frozen, antenna, drc, rebuilt, goals, faults, record
 
-The scan shift simulation passes all 60 top chains on this netlist. DRC,
-bench, coverage, mutants and crossings were not run on this build, and no
-whole run was made, so nothing of run 23 is recorded in ``signoff.csv``. The
+A DRC run of its own (``--only lock,drc``, 43 minutes on fourteen jobs)
+then ended open on the ``tool:`` row alone, with the same 4,313 M4.W.3
+markers as run 22, all inside the slices' banks (``make
+drc-nested-banks``), and no other rule beyond a stock block's::
+
+  OPEN  drc          3 of 4 items passed, 2570 s
+
+The scan shift simulation passes all 60 top chains on this netlist. Bench,
+coverage, mutants and crossings were not run on this build, and no whole
+run was made, so nothing of run 23 is recorded in ``signoff.csv``. The
 build folder holds run 23, and ``make`` takes it as the top of commit
 c0dd21c. The slice's routed hold stage reads the same
 script, so a ``make`` of the slice runs that stage again, with the same

@@ -51,7 +51,7 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              its stale IR row was removed
 22  ``qm_top``               80e4aa6    GDS, sign-off           +46.0     0         +6.7 FF   0        4,313 slew 0.287 ns; IR 2.08%/2.22%; DRC
                                                                                                              markers all at nested bank vias
-23  ``qm_top``               c0dd21c    GDS, partial sign-off   +45.8     0         +6.8 FF   0        --    run 22 with larger hold margins;
+23  ``qm_top``               c0dd21c    GDS, partial sign-off   +45.8     0         +6.8 FF   0        4,313 run 22 with larger hold margins;
                                                                                                              flat hold +17.4 SS, +1.5 ps FF
 24  ``qm_top_eco``           80e4aa6    GDS, sign-off           +44.5     0         +6.7 FF   0        4,313 ECO top on runs 21 and 22; fails
                                                                                                              only DRC, as run 22

@@ -40,8 +40,8 @@ derivation in `flow/qm_top/config.tcl`). Run 23 reran that stage on run
 +17.4 ps at SS and +1.5 ps at FF in func), the targets pass, and
 23 of sign-off's checks pass, all but DRC of those that read the layout
 (+45.8 ps setup, +6.8 ps hold at FF, LVS, IR drop 2.08% and 2.23%, levels).
-Run 23's DRC, and a whole run of it and of the ECO top built on it, have
-not been made. `make handoff` wrote both revisions' views from run 23's top
+Its DRC, run alone, is open on the same tool row and nothing else. A whole
+run of run 23, and any run of the ECO top built on it, have not been made. `make handoff` wrote both revisions' views from run 23's top
 and runs 20 and 21's slices.
 Every open item is listed in `signoff/pending`, and release 1.0 is not
 declared.
