@@ -55,6 +55,8 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              flat hold +17.4 SS, +1.5 ps FF
 24  ``qm_top_eco``           80e4aa6    GDS, sign-off           +44.5     0         +6.7 FF   0        4,313 ECO top on runs 21 and 22; fails
                                                                                                              only DRC, as run 22
+25  ``qm_slice``             6502108    GDS, lvs and drc only   --        --        --        --       82    run 20 with the banks' LEF pins drawn;
+                                                                                                             not kept (M4.S.2, LVS opens)
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -82,7 +84,9 @@ empty build folder. Run 22's DRC column counts the M4.W.3 markers that
 lie on the bank via landings inside the slices, which the top's deck reads
 without the banks' pins. Run 23 reruns run 22's routed hold stage and what
 follows it, and ran sign-off's timing checks alone; its flat figures are
-those of ``make flat-timing``.
+those of ``make flat-timing``. Run 25 streamed run 20's slice with the
+banks' pins drawn and ran only LVS and DRC on it; its DRC column counts the
+supply-stripe variant's markers in 36 windows.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
@@ -94,7 +98,8 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``17-top-slew-and-block-hold.rst``, ``18-eco-on-signed-off-slice.rst``,
 ``19-top-clean-build.rst``, ``20-slice-clean-build.rst``,
 ``21-eco-on-clean-slice.rst``, ``22-top-signoff.rst``,
-``23-top-flat-hold-margins.rst``, ``24-eco-top.rst``.
+``23-top-flat-hold-margins.rst``, ``24-eco-top.rst``,
+``25-bank-pin-metal.rst``.
 The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``,
 the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png`` (the top of
 run 23).
