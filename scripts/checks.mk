@@ -158,10 +158,19 @@ MUTANT_PROOFS_DIR ?= build/checks_mutants
 MUTANT_PROOF_SECONDS ?= 1200
 MUTANT_PROOF_CASES := slot_cache_entry0 head_bank_write head_cache_reset
 
-.PHONY: mutant-proofs mutant-proofs-bad
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-eco
 
 mutant-proofs:
 	MUTANT_PROOF_SECONDS=$(MUTANT_PROOF_SECONDS) sh scripts/mutant_proofs.sh $(MUTANT_PROOFS_DIR) $(MUTANT_PROOF_CASES)
+
+# The same proofs on the reserved-minimum revision's RTL (make eco-rtl), from
+# a folder whose rtl/ is that copy. The lane scope's wrapper does not connect
+# the new reserved_min input of qm_admission.
+mutant-proofs-eco: eco-rtl
+	rm -rf $(MUTANT_PROOFS_DIR)/eco_root && mkdir -p $(MUTANT_PROOFS_DIR)/eco_root
+	cp -r $(ECO_DIR)/rtl $(MUTANT_PROOFS_DIR)/eco_root/rtl
+	ln -s $(CURDIR)/scripts $(CURDIR)/tests $(MUTANT_PROOFS_DIR)/eco_root/
+	cd $(MUTANT_PROOFS_DIR)/eco_root && MUTANT_PROOF_SECONDS=$(MUTANT_PROOF_SECONDS) sh scripts/mutant_proofs.sh $(CURDIR)/$(MUTANT_PROOFS_DIR)/eco $(MUTANT_PROOF_CASES)
 
 # A head cache whose entry 0 never hits changes the dequeue results, so its
 # proof must find the difference. A head bank that writes odd queues' words

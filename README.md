@@ -10,41 +10,36 @@ registers are in `doc/interface.rst`.
 
 ![qm_top routed](runs/qm_top_routed.png)
 
-**Status: not signed off.** The slice is signed off: run 20, built by
-`make` from an empty folder, gives run 15's layout exactly, and its whole
-`signoff run` ends in SIGNOFF PASS (28 checks; +5.4 ps setup at SS, +4.5 ps
-hold at FF, IR drop 0.42% VDD and 0.46% VSS, DRC, LVS, bench, mutants and
-coverage). The reserved-minimum ECO slice on it (run 21) is signed off too:
-its whole recorded run ends in SIGNOFF PASS with 29 checks.
+**Status.** Run 26 is both revisions on the current flow, with a whole
+recorded `signoff run` of all four configurations on the same build:
 
-The top of run 22, built by `make` on run 20's slice views, passed 26 checks
-of its whole recorded run: +46.0 ps setup at SS, +6.7 ps hold at FF, worst
-slew 0.287 ns, IR drop 2.08% VDD and 2.22% VSS, LVS, levels on the slice's
-report. Electrical and levels failed only on pending rows for run 19, which
-are removed. DRC is open on one rule: its 4,313 M4.W.3 markers are all on
-the M4 landings of the slices' bank vias, inside the banks' footprints.
-The top's deck reads the banks nested in the slice without the LEF pins
-that the slice's own run draws for the same GDS, where DRC passes. That row
-begins with `tool:`, and `make drc-nested-banks` stands in for it.
-The ECO top on runs 21 and 22 (run 24) passed 29 checks of its whole run
-and failed only DRC, on the same markers, before that row was written.
+| configuration | verdict | checks |
+|---|---|---|
+| `qm_slice` | SIGNOFF PASS | 28 passed |
+| `qm_slice_eco` | SIGNOFF PASS | 29 passed |
+| `qm_top` | SIGNOFF OPEN, not signed off | 28 passed; open: drc (a `tool:` row) |
+| `qm_top_eco` | SIGNOFF OPEN, not signed off | 29 passed; open: drc (a `tool:` row) |
 
-Flat timing of run 22 over the whole block (both modes, SS and FF) passes setup and
-every slice endpoint, and the clock targets pass (clk spread 55.2 ps, mean
-584.7 ps). It fails hold at the top: -16.9 ps at FF from the slices'
-response outputs, which the slice's timing view reads about 42 ps later than
-flat timing, and -10.5 ps at FF from the ring's input ports. The top's
-routed hold stage now gives both kinds of path more margin (commit c0dd21c,
-derivation in `flow/qm_top/config.tcl`). Run 23 reran that stage on run
-22's database: flat timing then passes in both modes at SS and FF (hold
-+17.4 ps at SS and +1.5 ps at FF in func), the targets pass, and
-23 of sign-off's checks pass, all but DRC of those that read the layout
-(+45.8 ps setup, +6.8 ps hold at FF, LVS, IR drop 2.08% and 2.23%, levels).
-Its DRC, run alone, is open on the same tool row and nothing else. A whole
-run of run 23, and any run of the ECO top built on it, have not been made. `make handoff` wrote both revisions' views from run 23's top
-and runs 20 and 21's slices.
-Every open item is listed in `signoff/pending`, and release 1.0 is not
-declared.
+The slices are signed off. The build is run 20's slice, which the current
+flow rebuilds byte for byte, run 21's ECO slice, run 23's top and the ECO
+top on it (run 26). The tops' one open item is DRC: 4,313 M4.W.3 markers,
+all on the M4 landings of the slices' bank vias inside the banks'
+footprints. The top's deck judges the kit's banks nested in `qm_slice`,
+which the slice's own run takes as black boxes and does not judge inside.
+That row in `signoff/pending` begins with `tool:`, and `make
+drc-nested-banks` stands in for it: it places every marker inside a bank in
+both tops. Drawing the banks' pins into the GDS does not close the row
+(run 25). M4 straps of the slice's grid over the bank pins
+(`flow/scripts/bank_straps.tcl`) are the next attempt, and are not in the
+flow yet.
+
+The project's own checks pass on run 26 in both revisions. These are flat
+timing in both modes at SS and FF (func hold +1.5 ps at FF in the base,
++1.2 ps in the ECO), the clock targets (skew 55.2 ps, mean 584.7 ps), the
+scan shift simulation (7 slice and 60 top chains), four-state, check-eco
+and drc-nested-banks. Each has a bad case that fails as required. Release
+1.0 is not declared while the tops are not signed off. Every open item is
+in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 795f956, the last commit that
 changed `rtl/`. The outline that goes with it: slice 52.92 x 211.14 um
@@ -61,8 +56,8 @@ Figures through the banks rest on typical-only models and are estimates.
 
 | target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (run 15, after 126 threshold swaps); top +46.0 ps at SS on run 20's slice views (run 22), +45.8 ps (run 23); flat +3.6 ps (run 22) and +3.3 ps (run 23) at SS | slice +5.3 ps at SS (run 21); top +44.5 ps at SS (run 24) |
-| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 15); top +17.9 ps SS, +12.5 ps TT, +6.7 ps FF (run 22) and +17.7, +12.3, +6.8 ps (run 23); flat -3.7 ps SS, -16.9 ps FF (run 22), +17.4 ps SS, +1.5 ps FF (run 23) | slice +18.3 ps SS, +11.1 ps TT, +4.5 ps FF (run 21); top +17.9 ps SS, +12.5 ps TT, +6.7 ps FF (run 24) |
+| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (runs 15, 20 and 26); top +45.8 ps at SS (runs 23 and 26); flat +3.3 ps at SS (run 26) | slice +5.3 ps at SS (runs 21 and 26); top +45.1 ps at SS (run 26); flat +3.6 ps (run 26) |
+| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 26); top +17.7 ps SS, +12.3 ps TT, +6.8 ps FF (run 26); flat +17.4 ps SS, +1.5 ps FF in func, +3.7 ps FF in shift (run 26; run 22 had -16.9 ps FF before the margins of run 23) | slice +18.3 ps SS, +11.1 ps TT, +4.5 ps FF (run 26); top +17.7 ps SS, +12.3 ps TT, +6.8 ps FF (run 26); flat +17.4 ps SS, +1.2 ps FF in func (run 26) |
 | enqueue and dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 each | 16,000 each |
 | latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | enqueue 8, dequeue 6 |
 | slice utilization | 54% | 54.2% synthesized with scan flops and banks, 57.4% routed with repair, hold and clock buffers (run 15) | 69 cells more, 57.5% routed (run 21) |
@@ -71,11 +66,11 @@ Figures through the banks rest on typical-only models and are estimates.
 | SLVT share | at most 25% of cells | slice 1.1%, top 0.5%, whole block 1.1% (run 12) | -- |
 | slice cells | 50,000 (75,000 synthesized) | 33,847 synthesized (run 15) | 33,861 synthesized |
 | top's own cells | 28,000 (42,000 synthesized) | 16,258 synthesized | same top |
-| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers: 584.7 ps mean, 55.2 ps spread (561.5 to 616.8), top registers 595.1 ps mean (run 22, `make targets` passes); slice alone 265.6 ps mean, 53.1 ps spread (run 15) | slice alone 265.6 ps mean, 53.0 ps spread (run 21) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 15); top 2.08% VDD, 2.22% VSS with the slices' own drop inside (run 22) | slice 0.42% VDD, 0.46% VSS (run 21); top 2.08% VDD, 2.23% VSS (run 24) |
+| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers: 584.7 ps mean, 55.2 ps spread (561.5 to 616.8), `make targets` passes (run 26); slice alone 265.6 ps mean, 53.1 ps spread (run 15) | flat at SS over 30,820 registers: 584.7 ps mean, 55.2 ps spread (run 26); slice alone 265.6 ps mean, 53.0 ps spread (run 21) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 26); top 2.08% VDD, 2.23% VSS with the slices' own drop inside (run 26) | slice 0.42% VDD, 0.46% VSS (run 26); top 2.08% VDD, 2.23% VSS (run 26) |
 | port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; sdc, constrained and exceptions pass at both levels | the same |
-| slew | 0.32 ns | slice passes (run 15); top passes, worst 0.287 ns (run 22) | slice passes (run 21) |
-| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 15); top LVS passes; DRC open on M4.W.3 at the nested banks' via landings only, a `tool:` row (run 22) | slice DRC and LVS pass (run 21); top LVS passes, DRC as the base (run 24) |
+| slew | 0.32 ns | slice passes (run 26); top passes, worst 0.287 ns (run 26) | slice passes; top worst 0.287 ns (run 26) |
+| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 26); top LVS passes; DRC open on 4,313 M4.W.3 markers at the nested banks' via landings only, a `tool:` row (run 26) | slice DRC and LVS pass (run 26); top LVS passes, DRC as the base (run 26) |
 
 The bench's functional checks (`signoff run --only
 lock,design,bench,mutants,coverage`) pass at both levels with 12 runs, and
@@ -100,19 +95,20 @@ that a head cache whose entry 0 never hits is found to differ (cycle 4) and
 that a head bank writing to the wrong address fails the dequeue lemma.
 
 The project's own checks (`make own-checks`, outside CI; `make
-own-checks-eco` for the ECO revision) on run 22 with run 20's slice: the
-scan shift simulation passes all 60 top chains and all 7 slice chains, the
+own-checks-eco` for the ECO revision) on run 26, both revisions: the scan
+shift simulation passes all 60 top chains and all 7 slice chains, the
 four-state check passes, and the targets pass (utilization, channels, SLVT
 share, clock spread and mean insertion delay, pin sides and layers). Flat
 timing loads each mode's SDC as sign-off does (func at 1.25 ns, shift at
-10 ns, SS and FF). It fails on run 22 on the hold paths above and passes on
-run 23 in both modes at both corners, where the targets and the scan shift
-simulation pass too. `make
-drc-nested-banks` places every M4.W.3 marker of the top's DRC inside a bank
-of a slice. Each own check has a failing case that is seen to fail, `make
-check-eco-bad` among them. On runs 11 and 12, flat and slice-alone hold
-inside a slice differ by at most 0.3 ps, so the slice's hold margin needs no
-allowance for its context.
+10 ns, SS and FF) and passes in every session. Run 22 failed it on the hold
+paths that run 23's margins fixed. `make drc-nested-banks` places every
+M4.W.3 marker of each top's DRC inside a bank of a slice. Each own check has
+a failing case that is seen to fail, `make check-eco-bad` among them. On
+runs 11 and 12, flat and slice-alone hold inside a slice differ by at most
+0.3 ps, so the slice's hold margin needs no allowance for its context.
+`make mutant-proofs-eco` runs the three mutant proofs on the ECO RTL; they
+passed when run by hand with the same steps (run 26). Its lane scope leaves
+the new `reserved_min` input unconnected, which is listed as a weakness.
 
 ## Tools
 
@@ -146,7 +142,7 @@ beside a sign-off run.
 | `make clock-report`, `make route-report` | clock latency and slack after the tree and after routing, SS and FF in sessions of their own |
 | `make model` | the Murphi models of the slice (outside CI) |
 | `make eco-rtl` | the reserved-minimum revision's RTL in `build/eco/rtl`, the base RTL with `eco/reserved_min.patch` applied |
-| `make mutant-proofs` | equivalence proofs of the top's surviving mutants (about 7 minutes in all) |
+| `make mutant-proofs` | equivalence proofs of the top's surviving mutants (about 7 minutes in all); `make mutant-proofs-eco` the same on the ECO RTL |
 | `make eco-layout` | the ECO revision's slice in `build/qm_slice_eco`: patch cells, placement and route on a copy of the base slice's final database, then the final stage |
 | `make eco-synth eco-views eco-top` | the ECO slice's resynthesized netlist (equivalence reference) and views, and the ECO top's database and GDS with the ECO slice inside |
 | `make check-eco`, `make check-eco-bad` | our own check of the ECO database against the base (cells added, moved, resized and removed, the clock tree), and its failing case |
