@@ -26,7 +26,7 @@ its slice's report was written::
   SIGNOFF OPEN qm_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
   SIGNOFF OPEN qm_top_eco (not signed off): 29 passed; open: drc; not applicable: antenna, rebuilt, faults, record
 
-Each top's one open item is DRC's ``tool:`` row, with the same 4,313
+Each top's one open item is DRC's pending row, with the same 4,313
 M4.W.3 markers as runs 22 to 24 (``make drc-nested-banks`` places all of
 them inside a bank of a slice, for both tops). The deck ran on 271 of the
 die's 1,352 windows; 171,029 markers lie in 16 rules that stock blocks
@@ -88,9 +88,9 @@ registers, mean 584.7 ps). ``make drc-nested-banks`` on the ECO top's
 markers passes.
 
 The top's three mutant survivors are the same lines in both revisions.
-``make mutant-proofs-eco`` (new) runs the three proofs on the ECO RTL; run
-by hand with the same steps first, they passed (33 s, 1 s and 11 s, the
-lemmas 306 s and 4 s). The lane scope's wrapper leaves the new
+``make mutant-proofs-eco`` (new) runs the three proofs on the ECO RTL, and
+all three pass: 33 s, 1 s and 13 s, the lane and dequeue lemmas 477 s and
+3 s. The lane scope's wrapper leaves the new
 ``reserved_min`` input of ``qm_admission`` unconnected: the lemma takes it
 as any sequence, and how the miter ties it was not read.
 
@@ -102,10 +102,29 @@ slice's own grid drawn on each bank supply pin's rectangle (kept 0.1 um
 inside the bank's edge, clear of the routed signal wires there) makes
 every landing part of a wire of the grid at any level that reads the GDS,
 and changes nothing that the slice's LVS reads (the strap lies on the pin
-of its own net). ``flow/scripts/bank_straps.tcl`` draws them. On a copy of
-this run's slice database it drew 440 straps and found all 1,672 landings
-inside banks on a strap. The trial below is not part of the build: the
-script is not called by the flow yet.
+of its own net). ``flow/scripts/bank_straps.tcl`` draws them and stops if
+a landing inside a bank lies on no strap. A trial on a copy of this run's
+slice database, in a scratch checkout and build folder::
+
+  bank straps: 440 drawn; 1672 M4 via landings inside banks, 0 on no strap
+
+The slice streamed from it passes sign-off's LVS and DRC (``--only
+lock,lvs,drc``; 11,000 stock markers in 13 rules, as run 20). The top
+streamed from run 23's DEF with that slice GDS passes DRC (``--only
+lock,drc -j 12``, 52 minutes)::
+
+  PASS  drc          3 of 3 items passed, 3096 s
+        note: the deck ran on 271 of the die's 1352 windows; --seed draws others
+        note: 171029 markers lie in 16 rules that stock blocks break too, and are not judged
+        note: nothing fails under the pending row qm_top:drc in signoff 1.6d: remove the row if its fault is mended
+
+No M4.W.3 marker is left, and the stock markers are the same 171,029 in the
+same 16 rules. The straps are not in the flow yet: calling them from
+``final.tcl`` changes the slice's final database, so the slice, the ECO
+slice (its layout starts from that database), both tops' GDS and all four
+sign-off runs must be made again (about 3.5 hours on this machine). The
+row in ``signoff/pending`` no longer begins with ``tool:``, since the fix
+is the design's own.
 
 Not run here
 ------------

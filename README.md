@@ -17,8 +17,8 @@ recorded `signoff run` of all four configurations on the same build:
 |---|---|---|
 | `qm_slice` | SIGNOFF PASS | 28 passed |
 | `qm_slice_eco` | SIGNOFF PASS | 29 passed |
-| `qm_top` | SIGNOFF OPEN, not signed off | 28 passed; open: drc (a `tool:` row) |
-| `qm_top_eco` | SIGNOFF OPEN, not signed off | 29 passed; open: drc (a `tool:` row) |
+| `qm_top` | SIGNOFF OPEN, not signed off | 28 passed; open: drc (pending row) |
+| `qm_top_eco` | SIGNOFF OPEN, not signed off | 29 passed; open: drc (pending row) |
 
 The slices are signed off. The build is run 20's slice, which the current
 flow rebuilds byte for byte, run 21's ECO slice, run 23's top and the ECO
@@ -26,12 +26,12 @@ top on it (run 26). The tops' one open item is DRC: 4,313 M4.W.3 markers,
 all on the M4 landings of the slices' bank vias inside the banks'
 footprints. The top's deck judges the kit's banks nested in `qm_slice`,
 which the slice's own run takes as black boxes and does not judge inside.
-That row in `signoff/pending` begins with `tool:`, and `make
-drc-nested-banks` stands in for it: it places every marker inside a bank in
-both tops. Drawing the banks' pins into the GDS does not close the row
-(run 25). M4 straps of the slice's grid over the bank pins
-(`flow/scripts/bank_straps.tcl`) are the next attempt, and are not in the
-flow yet.
+`make drc-nested-banks` places every marker inside a bank in both tops and
+stands in for the check. Drawing the banks' pins into the GDS does not close
+the row (run 25). M4 straps of the slice's grid on the bank supply pins
+(`flow/scripts/bank_straps.tcl`) do: in a trial on run 26's build the slice
+passes LVS and DRC with them and the top's DRC passes with no M4.W.3
+marker. They are not in the flow yet, and the pending rows say so.
 
 The project's own checks pass on run 26 in both revisions. These are flat
 timing in both modes at SS and FF (func hold +1.5 ps at FF in the base,
@@ -70,7 +70,7 @@ Figures through the banks rest on typical-only models and are estimates.
 | static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 26); top 2.08% VDD, 2.23% VSS with the slices' own drop inside (run 26) | slice 0.42% VDD, 0.46% VSS (run 26); top 2.08% VDD, 2.23% VSS (run 26) |
 | port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; sdc, constrained and exceptions pass at both levels | the same |
 | slew | 0.32 ns | slice passes (run 26); top passes, worst 0.287 ns (run 26) | slice passes; top worst 0.287 ns (run 26) |
-| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 26); top LVS passes; DRC open on 4,313 M4.W.3 markers at the nested banks' via landings only, a `tool:` row (run 26) | slice DRC and LVS pass (run 26); top LVS passes, DRC as the base (run 26) |
+| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 26); top LVS passes; DRC open on 4,313 M4.W.3 markers at the nested banks' via landings only (run 26); straps over the bank pins clear them in a trial, not yet built | slice DRC and LVS pass (run 26); top LVS passes, DRC as the base (run 26) |
 
 The bench's functional checks (`signoff run --only
 lock,design,bench,mutants,coverage`) pass at both levels with 12 runs, and
@@ -106,9 +106,10 @@ M4.W.3 marker of each top's DRC inside a bank of a slice. Each own check has
 a failing case that is seen to fail, `make check-eco-bad` among them. On
 runs 11 and 12, flat and slice-alone hold inside a slice differ by at most
 0.3 ps, so the slice's hold margin needs no allowance for its context.
-`make mutant-proofs-eco` runs the three mutant proofs on the ECO RTL; they
-passed when run by hand with the same steps (run 26). Its lane scope leaves
-the new `reserved_min` input unconnected, which is listed as a weakness.
+`make mutant-proofs-eco` runs the three mutant proofs on the ECO RTL, and
+they pass (run 26: 33 s, 1 s and 13 s, the lemmas 477 s and 3 s). Its lane
+scope leaves the new `reserved_min` input unconnected, which is listed as a
+weakness.
 
 ## Tools
 
