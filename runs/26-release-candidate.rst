@@ -109,7 +109,9 @@ slice database, in a scratch checkout and build folder::
   bank straps: 440 drawn; 1672 M4 via landings inside banks, 0 on no strap
 
 The slice streamed from it passes sign-off's LVS and DRC (``--only
-lock,lvs,drc``; 11,000 stock markers in 13 rules, as run 20). The top
+lock,lvs,drc``; 11,000 stock markers in 13 rules, as run 20), and grid,
+routing and IR drop (``--only lock,grid,ir,routing``; IR 0.42% VDD and
+0.46% VSS, the same as without the straps). The top
 streamed from run 23's DEF with that slice GDS passes DRC (``--only
 lock,drc -j 12``, 52 minutes)::
 
