@@ -121,7 +121,9 @@ lock,drc -j 12``, 52 minutes)::
         note: nothing fails under the pending row qm_top:drc in signoff 1.6d: remove the row if its fault is mended
 
 No M4.W.3 marker is left, and the stock markers are the same 171,029 in the
-same 16 rules. The straps are not in the flow yet: calling them from
+same 16 rules. The script then learned to leave a strap that is already
+there: on the trial database it draws none (``0 drawn, 440 already
+there``), and on run 20's database it writes the same DEF as the trial's. The straps are not in the flow yet: calling them from
 ``final.tcl`` changes the slice's final database, so the slice, the ECO
 slice (its layout starts from that database), both tops' GDS and all four
 sign-off runs must be made again (about 3.5 hours on this machine). The

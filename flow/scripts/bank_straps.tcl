@@ -12,6 +12,10 @@
 # on the signal pins there, and a landing that the straps do not cover
 # stops the stage.
 #
+# A strap that is already there (the same rectangle on the same layer of
+# the same special wire) is not drawn again, so the ECO's final stage, which
+# reruns the final script on a database that holds them, adds none.
+#
 # bank_pin_straps MASTER_PATTERN: returns the number of straps drawn.
 
 proc bank_pin_straps {pattern} {
@@ -19,6 +23,7 @@ proc bank_pin_straps {pattern} {
   set tech [ord::get_db_tech]
   set inset [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
   set count 0
+  set kept 0
   set straps {}
   set banks {}
   foreach inst [$block getInsts] {
@@ -62,8 +67,27 @@ proc bank_pin_straps {pattern} {
                    set y1 [expr {$y0 + $height - $uy}]; set y2 [expr {$y0 + $height - $ly}] }
             default { error "bank_pin_straps: [$inst getName] has orientation $orient" }
           }
-          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+          set key [list [$net getName] [$layer getName] $x1 $y1 $x2 $y2]
           lappend straps [list [$layer getName] $x1 $y1 $x2 $y2]
+          if {![info exists present]} {
+            set present [dict create]
+            foreach special [$block getNets] {
+              if {![$special isSpecial]} continue
+              foreach wire [$special getSWires] {
+                foreach sbox [$wire getWires] {
+                  if {[$sbox isVia] || [$sbox getTechLayer] eq "NULL"} continue
+                  dict set present [list [$special getName] [[$sbox getTechLayer] getName] \
+                    [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] 1
+                }
+              }
+            }
+          }
+          if {[dict exists $present $key]} {
+            incr kept
+            continue
+          }
+          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+          dict set present $key 1
           incr count
         }
       }
@@ -114,7 +138,7 @@ proc bank_pin_straps {pattern} {
       }
     }
   }
-  puts "bank straps: $count drawn; $landings M4 via landings inside banks, $uncovered on no strap"
+  puts "bank straps: $count drawn, $kept already there; $landings M4 via landings inside banks, $uncovered on no strap"
   if {$uncovered > 0} {
     error "bank_pin_straps: $uncovered landings lie on no strap"
   }
