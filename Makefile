@@ -91,7 +91,7 @@ route: cts
 	$(call stage,5_4_hold,$(BUILD_DIR)/5_3_eco.odb $(SCRIPTS)/hold_eco.tcl $(SCRIPTS)/hold_eco_extract.tcl $(SCRIPTS)/hold_eco_route.tcl $(SCRIPTS)/extract.tcl $(HOLD_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/5_4_hold.odb,{ $(OPENROAD) $(SCRIPTS)/hold_eco.tcl && $(OPENROAD) $(SCRIPTS)/hold_eco_route.tcl $(SLEW_COMMAND); },placement cts hold routing eco)
 
 final: route
-	$(call stage,6_final,$(BUILD_DIR)/5_4_hold.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/stream_gds.py $(FINAL_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/6_final.gds,$(OPENROAD) $(SCRIPTS)/final.tcl,final)
+	$(call stage,6_final,$(BUILD_DIR)/5_4_hold.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/bank_straps.tcl $(SCRIPTS)/stream_gds.py $(FINAL_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/6_final.gds,$(OPENROAD) $(SCRIPTS)/final.tcl,final)
 
 # clock latency, skew and slack after the tree, slow and fast corners in
 # sessions of their own

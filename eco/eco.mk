@@ -37,4 +37,4 @@ eco-layout-stages:
 	$(call stage,8_1_eco_cells,eco/reserved_min_cells.v eco/reserved_min_cells.tcl,$(BUILD_DIR)/reserved_min_cells.v,yosys -c eco/reserved_min_cells.tcl,synthesis)
 	$(call stage,8_2_eco_place,build/qm_slice/6_final.odb $(BUILD_DIR)/reserved_min_cells.v eco/reserved_min.tcl $(OPEN_INPUTS),$(BUILD_DIR)/5_4_hold_grt.odb,ECO_BASE_DB=build/qm_slice/6_final.odb $(OPENROAD) eco/reserved_min.tcl,placement routing)
 	$(call stage,8_3_eco_route,$(BUILD_DIR)/5_4_hold_grt.odb $(SCRIPTS)/hold_eco_route.tcl $(OPEN_INPUTS),$(BUILD_DIR)/5_4_hold.odb,$(OPENROAD) $(SCRIPTS)/hold_eco_route.tcl,routing eco)
-	$(call stage,8_4_eco_final,$(BUILD_DIR)/5_4_hold.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/stream_gds.py $(OPEN_INPUTS),$(BUILD_DIR)/6_final.gds,$(OPENROAD) $(SCRIPTS)/final.tcl,final)
+	$(call stage,8_4_eco_final,$(BUILD_DIR)/5_4_hold.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/bank_straps.tcl $(SCRIPTS)/stream_gds.py $(OPEN_INPUTS),$(BUILD_DIR)/6_final.gds,$(OPENROAD) $(SCRIPTS)/final.tcl,final)

@@ -186,7 +186,7 @@ mutant-proofs-bad:
 DRC_VIOLATIONS ?= build/signoff/qm_top/drc/violations.txt
 DRC_SLICE_DEF ?= build/qm_slice/6_final.def
 
-.PHONY: drc-nested-banks drc-nested-banks-bad own-drc-checks
+.PHONY: drc-nested-banks drc-nested-banks-bad bank-straps-bad own-drc-checks
 
 # The top's deck sees the banks inside qm_slice without their pins, so the
 # M4 landings of the slice's bank vias break M4.W.3 there and nowhere else.
@@ -201,4 +201,10 @@ drc-nested-banks-bad:
 	  --slice-def $(DRC_SLICE_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef > build/checks_drc/bad.log
 	grep -F 'FAIL  1 markers of M4.W.3 lie outside the slices' build/checks_drc/bad.log
 
-own-drc-checks: drc-nested-banks drc-nested-banks-bad
+# one more bank via off the supply pins must stop the final stage's strap check
+bank-straps-bad:
+	@mkdir -p build/checks_drc
+	! GOOD_DB=build/qm_slice/6_final.odb openroad -no_init -exit tests/cases/bank_straps_bad.tcl > build/checks_drc/bank_straps_bad.log 2>&1
+	grep -F 'bank_pin_straps: 1 landings lie on no strap' build/checks_drc/bank_straps_bad.log
+
+own-drc-checks: drc-nested-banks drc-nested-banks-bad bank-straps-bad

@@ -20,12 +20,11 @@
 
 proc bank_pin_straps {pattern} {
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
   set inset [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
-  set count 0
-  set kept 0
-  set straps {}
+
+  # bank footprints and the strap on each supply pin rectangle
   set banks {}
+  set straps {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match $pattern [$master getName]]} continue
@@ -46,7 +45,6 @@ proc bank_pin_straps {pattern} {
       if {[llength $swires] == 0} {
         error "bank_pin_straps: net [$net getName] has no special wire"
       }
-      set swire [lindex $swires 0]
       foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
           set layer [$box getTechLayer]
@@ -67,78 +65,96 @@ proc bank_pin_straps {pattern} {
                    set y1 [expr {$y0 + $height - $uy}]; set y2 [expr {$y0 + $height - $ly}] }
             default { error "bank_pin_straps: [$inst getName] has orientation $orient" }
           }
-          set key [list [$net getName] [$layer getName] $x1 $y1 $x2 $y2]
-          lappend straps [list [$layer getName] $x1 $y1 $x2 $y2]
-          if {![info exists present]} {
-            set present [dict create]
-            foreach special [$block getNets] {
-              if {![$special isSpecial]} continue
-              foreach wire [$special getSWires] {
-                foreach sbox [$wire getWires] {
-                  if {[$sbox isVia] || [$sbox getTechLayer] eq "NULL"} continue
-                  dict set present [list [$special getName] [[$sbox getTechLayer] getName] \
-                    [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] 1
-                }
-              }
-            }
-          }
-          if {[dict exists $present $key]} {
-            incr kept
-            continue
-          }
-          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
-          dict set present $key 1
-          incr count
+          lappend straps [list [lindex $swires 0] $layer [$net getName] $x1 $y1 $x2 $y2]
         }
       }
     }
   }
 
-  # every M4 landing of a via inside a bank must lie on a strap
-  set uncovered 0
-  set landings 0
+  # one pass over the grid inside the banks: wires already there, and the
+  # M4 landings of its vias
+  set present [dict create]
+  set landings {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
+    set name [$net getName]
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} continue
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getTechVia]
-        }
-        lassign [$sbox getViaXY] vx vy
-        foreach shape [$via getBoxes] {
-          set layer [$shape getTechLayer]
-          if {$layer eq "NULL" || [$layer getName] ne "M4"} continue
-          set lx [expr {$vx + [$shape xMin]}]; set ly [expr {$vy + [$shape yMin]}]
-          set ux [expr {$vx + [$shape xMax]}]; set uy [expr {$vy + [$shape yMax]}]
-          set inside_bank 0
+        if {[$sbox isVia]} {
+          lassign [$sbox getViaXY] vx vy
+          set near 0
           foreach bank $banks {
             lassign $bank bx1 by1 bx2 by2
-            if {$lx >= $bx1 && $ux <= $bx2 && $ly >= $by1 && $uy <= $by2} {
-              set inside_bank 1
+            if {$vx > $bx1 && $vx < $bx2 && $vy > $by1 && $vy < $by2} {
+              set near 1
               break
             }
           }
-          if {!$inside_bank} continue
-          incr landings
-          set covered 0
-          foreach strap $straps {
-            lassign $strap name sx1 sy1 sx2 sy2
-            if {$name eq "M4" && $lx >= $sx1 && $ux <= $sx2 && $ly >= $sy1 && $uy <= $sy2} {
-              set covered 1
-              break
-            }
+          if {!$near} continue
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getTechVia]
           }
-          if {!$covered} {
-            puts "bank strap: landing at ($lx $ly) ($ux $uy) lies on no strap"
-            incr uncovered
+          foreach shape [$via getBoxes] {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ne "M4"} continue
+            lappend landings [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
+              [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
           }
+        } else {
+          set layer [$sbox getTechLayer]
+          if {$layer eq "NULL"} continue
+          dict set present [list $name [$layer getName] \
+            [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] 1
         }
       }
     }
   }
-  puts "bank straps: $count drawn, $kept already there; $landings M4 via landings inside banks, $uncovered on no strap"
+
+  # draw the straps not there yet
+  set count 0
+  set kept 0
+  foreach strap $straps {
+    lassign $strap swire layer name x1 y1 x2 y2
+    set key [list $name [$layer getName] $x1 $y1 $x2 $y2]
+    if {[dict exists $present $key]} {
+      incr kept
+      continue
+    }
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE
+    dict set present $key 1
+    incr count
+  }
+
+  # every M4 landing inside a bank must lie on a strap
+  set inside 0
+  set uncovered 0
+  foreach landing $landings {
+    lassign $landing lx ly ux uy
+    set inside_bank 0
+    foreach bank $banks {
+      lassign $bank bx1 by1 bx2 by2
+      if {$lx >= $bx1 && $ux <= $bx2 && $ly >= $by1 && $uy <= $by2} {
+        set inside_bank 1
+        break
+      }
+    }
+    if {!$inside_bank} continue
+    incr inside
+    set covered 0
+    foreach strap $straps {
+      lassign $strap swire layer name sx1 sy1 sx2 sy2
+      if {[$layer getName] eq "M4" && $lx >= $sx1 && $ux <= $sx2 && $ly >= $sy1 && $uy <= $sy2} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      puts "bank strap: landing at ($lx $ly) ($ux $uy) lies on no strap"
+      incr uncovered
+    }
+  }
+  puts "bank straps: $count drawn, $kept already there; $inside M4 via landings inside banks, $uncovered on no strap"
   if {$uncovered > 0} {
     error "bank_pin_straps: $uncovered landings lie on no strap"
   }

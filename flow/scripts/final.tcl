@@ -31,6 +31,12 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# grid straps on the bank supply pins
+if {[llength $macro_masters] > 0} {
+  source flow/scripts/bank_straps.tcl
+  bank_pin_straps fakeregfile_*
+}
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
