@@ -113,7 +113,9 @@ file                        contents and origin
 ``qm_slice.gds``            slice layout from stage ``6_final`` (``final.tcl``
                             and ``stream_gds.py``) with the kit's cell
                             layouts; the SRAM banks are empty cells, since the
-                            kit has no layout for them
+                            kit has no layout for them, and the grid's M4
+                            straps on their supply pins (``bank_straps.tcl``)
+                            are drawn in the slice
 ``qm_top.gds``              top layout, streamed the same way with every slice
                             instance taken from ``qm_slice.gds``
 ``qm_slice.lef``            abstract from the SS session of ``views.tcl``;

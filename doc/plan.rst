@@ -425,6 +425,15 @@ about 14 mW, 11.2 mW of it in its banks. The slice grid is M1 rails with straps
 up to M6 and pins on M6. The top's grid rises to M9 and is fed at a bump
 pattern, each bump given as feed points along the straps under its pad.
 
+The grid's M4 to M5 vias over a bank land on the bank's M4 supply pins. The
+kit's banks have no layout, so in the GDS each 0.216 x 0.096 um landing
+would stand alone, and the deck reads a lone M4 shape of that height as an
+M4.W.3 error wherever the slice is read with its banks nested (the top's
+check does this, the slice's own does not). The final stage therefore draws
+a strap of the grid along each bank supply pin, on the pin's rectangle and
+0.1 um inside the bank's edge, and stops if a landing inside a bank lies on
+no strap.
+
 ECO revision: reserved minimum
 ------------------------------
 
