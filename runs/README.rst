@@ -59,6 +59,8 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              not kept (M4.S.2, LVS opens)
 26  all four                 ee9e8ef    GDS, sign-off           +45.8     0         +6.8 FF   0        4,313 slices PASS (runs 20, 21 exactly); tops
                                                                                                              OPEN on the DRC tool row only
+27  all four                 11991a9    GDS, sign-off           -6.1      --        -5.8 FF   0        --    straps in the flow: slices PASS; tops
+                                                                                                             FAIL slack (setup SS, hold FF)
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -89,7 +91,9 @@ follows it, and ran sign-off's timing checks alone; its flat figures are
 those of ``make flat-timing``. Run 25 streamed run 20's slice with the
 banks' pins drawn and ran only LVS and DRC on it; its DRC column counts the
 supply-stripe variant's markers in 36 windows. Run 26's row gives the
-base top's figures; the other three configurations are in its record.
+base top's figures; the other three configurations are in its record. Run
+27's row gives the base top's slack; its DRC verdict was lost with the
+machine before it was read.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
@@ -102,7 +106,8 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``19-top-clean-build.rst``, ``20-slice-clean-build.rst``,
 ``21-eco-on-clean-slice.rst``, ``22-top-signoff.rst``,
 ``23-top-flat-hold-margins.rst``, ``24-eco-top.rst``,
-``25-bank-pin-metal.rst``, ``26-release-candidate.rst``.
+``25-bank-pin-metal.rst``, ``26-release-candidate.rst``,
+``27-bank-straps-in-flow.rst``.
 The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``,
 the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png`` (the top of
 run 23).
