@@ -29,6 +29,14 @@ SLEW_COMMAND := && $(OPENROAD) $(SCRIPTS)/slew_eco.tcl \
   && cp $(BUILD_DIR)/slew/5_4_hold.odb $(BUILD_DIR)/5_4_hold.odb; }; }
 OPEN_INPUTS += build/qm_slice/views/qm_slice.lef build/qm_slice/views/qm_slice_slow.lib
 FINAL_INPUTS := build/qm_slice/6_final.gds
+# The last timing stage on the routed database: extracted and timed at every
+# corner once more, with hold buffers and stronger cells where it is still
+# short, routed again in a folder of its own if it changed a cell.
+TIMING_STAGE := 5_5_timing
+FINAL_DB := $(BUILD_DIR)/5_5_timing.odb
+TIMING_COMMAND := $(OPENROAD) $(SCRIPTS)/timing_eco.tcl \
+  && if [ -f $(BUILD_DIR)/timing/5_4_hold_grt.odb ]; then BUILD_DIR=$(BUILD_DIR)/timing $(OPENROAD) $(SCRIPTS)/hold_eco_route.tcl \
+  && cp $(BUILD_DIR)/timing/5_4_hold.odb $(BUILD_DIR)/5_5_timing.odb; else cp $(BUILD_DIR)/5_4_hold.odb $(BUILD_DIR)/5_5_timing.odb; fi
 else
 MACRO_SCRIPT := macro_place.tcl
 CTS_SCRIPT := cts.tcl
@@ -38,6 +46,8 @@ REPAIR_COMMAND := $(OPENROAD) $(SCRIPTS)/repair.tcl
 HOLD_INPUTS :=
 SLEW_COMMAND :=
 FINAL_INPUTS :=
+TIMING_STAGE :=
+FINAL_DB := $(BUILD_DIR)/5_4_hold.odb
 endif
 
 # The top's SDC leaves the scan controls free when QM_FLOW is set.
@@ -89,9 +99,12 @@ route: cts
 	$(call stage,5_2_route,$(BUILD_DIR)/5_1_grt.odb $(SCRIPTS)/detail_route.tcl $(OPEN_INPUTS),$(BUILD_DIR)/5_route.odb,$(OPENROAD) $(SCRIPTS)/detail_route.tcl,placement cts hold routing)
 	$(call stage,5_3_eco,$(BUILD_DIR)/5_route.odb $(SCRIPTS)/route_eco.tcl $(SCRIPTS)/route_eco_apply.tcl $(SCRIPTS)/extract.tcl $(ECO_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/5_3_eco.odb,$(OPENROAD) $(SCRIPTS)/route_eco.tcl,placement cts hold routing)
 	$(call stage,5_4_hold,$(BUILD_DIR)/5_3_eco.odb $(SCRIPTS)/hold_eco.tcl $(SCRIPTS)/hold_eco_extract.tcl $(SCRIPTS)/hold_eco_route.tcl $(SCRIPTS)/extract.tcl $(HOLD_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/5_4_hold.odb,{ $(OPENROAD) $(SCRIPTS)/hold_eco.tcl && $(OPENROAD) $(SCRIPTS)/hold_eco_route.tcl $(SLEW_COMMAND); },placement cts hold routing eco)
+ifneq ($(TIMING_STAGE),)
+	$(call stage,5_5_timing,$(BUILD_DIR)/5_4_hold.odb $(SCRIPTS)/timing_eco.tcl $(SCRIPTS)/timing_eco_extract.tcl $(SCRIPTS)/hold_eco_route.tcl $(SCRIPTS)/extract.tcl $(HOLD_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/5_5_timing.odb,{ $(TIMING_COMMAND); },placement cts hold routing eco)
+endif
 
 final: route
-	$(call stage,6_final,$(BUILD_DIR)/5_4_hold.odb $(SCRIPTS)/final.tcl $(SCRIPTS)/bank_straps.tcl $(SCRIPTS)/stream_gds.py $(FINAL_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/6_final.gds,$(OPENROAD) $(SCRIPTS)/final.tcl,final)
+	$(call stage,6_final,$(FINAL_DB) $(SCRIPTS)/final.tcl $(SCRIPTS)/bank_straps.tcl $(SCRIPTS)/stream_gds.py $(FINAL_INPUTS) $(OPEN_INPUTS),$(BUILD_DIR)/6_final.gds,FINAL_CHECKPOINT=$(FINAL_DB) $(OPENROAD) $(SCRIPTS)/final.tcl,final)
 
 # clock latency, skew and slack after the tree, slow and fast corners in
 # sessions of their own

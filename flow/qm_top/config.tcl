@@ -162,6 +162,12 @@ set route_hold_block_margin 40
 # paths have 38 ps to spare). Flat read -10.5 ps where this session read
 # +8.9 ps on ring_in_data[0].
 set route_hold_port_margins {cfg_clk 25}
+# Setup margin of the last timing stage on the routed database (5_5_timing),
+# at SS in the functional mode, in ps: the same few picoseconds as the hold
+# margin above, for the wires of the cells it swaps. Run 27's top read -6.1 ps
+# at SS after the routed hold stage, on a scan input path that only the
+# placement-stage repair had timed.
+set route_setup_margin 5
 # Slew limit of the same repair, 10% under the library's 320 ps, in ps, and
 # the buffer it puts at the driver of a net over it
 set route_slew_limit 288

@@ -1,5 +1,11 @@
 # Fill, supply connections and the final database, DEF, netlist and GDS
-set checkpoint $::env(BUILD_DIR)/5_4_hold.odb
+# The top's last timing stage hands on its own database (FINAL_CHECKPOINT);
+# every other build finishes from the routed hold stage.
+if {[info exists ::env(FINAL_CHECKPOINT)]} {
+  set checkpoint $::env(FINAL_CHECKPOINT)
+} else {
+  set checkpoint $::env(BUILD_DIR)/5_4_hold.odb
+}
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 
