@@ -10,36 +10,27 @@ registers are in `doc/interface.rst`.
 
 ![qm_top routed](runs/qm_top_routed.png)
 
-**Status.** Run 26 is both revisions on the current flow, with a whole
-recorded `signoff run` of all four configurations on the same build:
+**Status.** Run 28 (commit f942d97) is a build from an empty folder with
+the top's last timing stage (`5_5_timing`, `flow/scripts/timing_eco.tcl`)
+and the bank straps in the slice's final stage:
 
 | configuration | verdict | checks |
 |---|---|---|
-| `qm_slice` | SIGNOFF PASS | 28 passed |
-| `qm_slice_eco` | SIGNOFF PASS | 29 passed |
-| `qm_top` | SIGNOFF OPEN, not signed off | 28 passed; open: drc (pending row) |
-| `qm_top_eco` | SIGNOFF OPEN, not signed off | 29 passed; open: drc (pending row) |
+| `qm_slice` | SIGNOFF PASS | 28 passed (run 28, the same figures as run 27) |
+| `qm_slice_eco` | SIGNOFF PASS | 29 passed (run 28) |
+| `qm_top` | not signed off | slack passes since the timing stage (run 28); the whole run was stopped before DRC, so the straps' effect on the top's DRC is not yet read |
+| `qm_top_eco` | not signed off | as `qm_top` |
 
-The slices are signed off. The build is run 20's slice, which the current
-flow rebuilds byte for byte, run 21's ECO slice, run 23's top and the ECO
-top on it (run 26). The tops' one open item is DRC: 4,313 M4.W.3 markers,
-all on the M4 landings of the slices' bank vias inside the banks'
-footprints. The top's deck judges the kit's banks nested in `qm_slice`,
-which the slice's own run takes as black boxes and does not judge inside.
-`make drc-nested-banks` places every marker inside a bank in both tops and
-stands in for the check. Drawing the banks' pins into the GDS does not close
-the row (run 25). M4 straps of the slice's grid on the bank supply pins
-(`flow/scripts/bank_straps.tcl`) do: in a trial on run 26's build the slice
-passes LVS and DRC with them and the top's DRC passes with no M4.W.3
-marker. They are not in the flow yet, and the pending rows say so.
-
-The project's own checks pass on run 26 in both revisions. These are flat
-timing in both modes at SS and FF (func hold +1.5 ps at FF in the base,
-+1.2 ps in the ECO), the clock targets (skew 55.2 ps, mean 584.7 ps), the
-scan shift simulation (7 slice and 60 top chains), four-state, check-eco
-and drc-nested-banks. Each has a bad case that fails as required. Release
-1.0 is not declared while the tops are not signed off. Every open item is
-in `signoff/pending`.
+Run 27 had both tops failing slack (setup -6.1 ps at SS, hold -5.8 ps at
+FF); the timing stage repairs both paths on the routed database (10 hold
+buffers, one buffer resized). `signoff/pending` is empty. `make
+drc-nested-banks` stays as the stand-in for the nested-bank markers of run
+26 until a top DRC with the straps has been read. The own checks pass on
+run 28 in the base revision (flat func hold +0.2 ps at FF, targets skew
+55.0 ps and mean 584.8 ps, scan shift, four-state); on the ECO revision
+check-eco, scan shift and four-state pass, flat timing was not run. Release
+1.0 is not declared while the tops are not signed off. The tables below
+still give run 26's top figures where run 28 has none.
 
 **RTL freeze.** The RTL is frozen at commit 795f956, the last commit that
 changed `rtl/`. The outline that goes with it: slice 52.92 x 211.14 um
