@@ -1,5 +1,5 @@
-Last timing stage on the routed top: slack closes at both tops
-==============================================================
+Last timing stage on the routed top: slack and DRC close at both tops
+=====================================================================
 
 The machine was replaced and the build folder was empty, so ``make`` built
 every stage from the committed files on commit f942d97 (the slice, the top
@@ -41,13 +41,20 @@ Sign-off
   SIGNOFF PASS qm_slice_eco: 29 passed
 
 Their recorded figures are the same as run 27's to the last digit
-(``signoff.csv`` unchanged). The tops ran with ``-j 7`` each. Both failed
-only in slack, and only on the item ``nothing fails under the pending row
-qm_top:slack: remove the row`` (30 of 31 items passed; the same for
-``qm_top_eco``): the slack itself passes at both tops. The rows were
-removed (commit 3985e56) and both top runs were started again; the
-session ended before they finished, so the tops' DRC verdict, with the bank
-straps in the slice, is still not read, and no top run is recorded.
+(``signoff.csv`` unchanged). The tops ran with ``-j 7`` each, to the end::
+
+  SIGNOFF FAIL qm_top (not signed off): 28 passed; failed: slack
+  SIGNOFF FAIL qm_top_eco (not signed off): 29 passed; failed: slack
+
+The one failing item in each is ``nothing fails under the pending row
+qm_top:slack: remove the row`` (30 of 31 slack items passed): the slack
+itself passes, setup +52.1 ps and hold +4.56 ps at both tops (the figures
+that ``--record`` wrote to ``signoff.csv``). DRC passes at both tops with
+the bank straps in the slice (271 of 1,352 windows; 169,380 and 169,415
+markers in 17 rules that stock blocks break too, not judged; no M4.W.3),
+and levels passes on the slices' reports. The pending rows were removed
+(commit 3985e56) and both top runs started again; the session ended before
+they finished, so no top has a SIGNOFF PASS yet.
 
 Own checks, base revision (``make -j 2 own-sta-checks FLAT_THREADS=3``,
 ``make own-sim-checks own-sim-checks-bad``): flat timing passes in both

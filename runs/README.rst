@@ -61,8 +61,8 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              OPEN on the DRC tool row only
 27  all four                 11991a9    GDS, sign-off           -6.1      --        -5.8 FF   0        --    straps in the flow: slices PASS; tops
                                                                                                              FAIL slack (setup SS, hold FF)
-28  all four                 f942d97    GDS, sign-off (tops     +18.5 flow 0         +5.0 FF   0        --    timing stage: 10 hold buffers, 1 cell
-                                        stopped before DRC)                                   flow                 resized; slices PASS; tops' slack passes
+28  all four                 f942d97    GDS, sign-off           +52.1     0         +4.6 FF   0        0     timing stage: 10 hold buffers, 1 cell
+                                                                                                             resized; slices PASS; tops fail only a stale pending row
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -95,9 +95,8 @@ banks' pins drawn and ran only LVS and DRC on it; its DRC column counts the
 supply-stripe variant's markers in 36 windows. Run 26's row gives the
 base top's figures; the other three configurations are in its record. Run
 27's row gives the base top's slack; its DRC verdict was lost with the
-machine before it was read. Run 28's top figures are the flow's timing
-stage's; sign-off's slack check passed on both tops, whose runs were
-stopped before DRC.
+machine before it was read. Run 28's row gives the base top's sign-off
+figures; its DRC column counts M4.W.3 markers (none).
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,

@@ -18,14 +18,16 @@ and the bank straps in the slice's final stage:
 |---|---|---|
 | `qm_slice` | SIGNOFF PASS | 28 passed (run 28, the same figures as run 27) |
 | `qm_slice_eco` | SIGNOFF PASS | 29 passed (run 28) |
-| `qm_top` | not signed off | slack passes since the timing stage (run 28); the whole run was stopped before DRC, so the straps' effect on the top's DRC is not yet read |
-| `qm_top_eco` | not signed off | as `qm_top` |
+| `qm_top` | SIGNOFF FAIL, not signed off | 28 passed; slack failed only on its stale pending row (setup +52.1 ps, hold +4.56 ps); DRC passes with the bank straps (run 28) |
+| `qm_top_eco` | SIGNOFF FAIL, not signed off | 29 passed; as `qm_top` (run 28) |
 
 Run 27 had both tops failing slack (setup -6.1 ps at SS, hold -5.8 ps at
 FF); the timing stage repairs both paths on the routed database (10 hold
-buffers, one buffer resized). `signoff/pending` is empty. `make
-drc-nested-banks` stays as the stand-in for the nested-bank markers of run
-26 until a top DRC with the straps has been read. The own checks pass on
+buffers, one buffer resized). The pending rows for slack are removed and
+`signoff/pending` is empty; the tops' runs on the emptied file did not finish
+this session. The tops' DRC passes with no M4.W.3 marker, so `make
+drc-nested-banks` is no longer needed as a stand-in; it is still in the
+tree. The own checks pass on
 run 28 in the base revision (flat func hold +0.2 ps at FF, targets skew
 55.0 ps and mean 584.8 ps, scan shift, four-state); on the ECO revision
 check-eco, scan shift and four-state pass, flat timing was not run. Release
