@@ -91,53 +91,63 @@ set widest_margin $block_margin
 dict for {clock extra} $port_margins {
   set widest_margin [expr {max($widest_margin, $extra)}]
 }
-set short_pins {}
-foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin + $widest_margin}] \
-    -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  set slack [get_property $path_end slack]
-  set margin $hold_margin
-  set start [get_property $path_end startpoint]
-  set start_cell [get_cells -quiet -of_objects $start]
-  if {$start_cell ne "" && [get_property $start_cell ref_name] in $block_masters} {
-    set margin [expr {$hold_margin + $block_margin}]
-  }
-  if {[$start is_top_level_port]} {
-    set clock [get_property $path_end startpoint_clock]
-    if {$clock ne "" && [dict exists $port_margins [get_property $clock full_name]]} {
-      set margin [expr {$hold_margin + [dict get $port_margins [get_property $clock full_name]]}]
+# A buffer in front of one load also slows its driver for the sibling
+# loads, so the search is repeated until no endpoint is newly short.
+set hold_added 0
+set left_short {}
+for {set hold_round 1} {$hold_round <= 4} {incr hold_round} {
+  set short_pins {}
+  set added_before $hold_added
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$hold_margin + $widest_margin}] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    set margin $hold_margin
+    set start [get_property $path_end startpoint]
+    set start_cell [get_cells -quiet -of_objects $start]
+    if {$start_cell ne "" && [get_property $start_cell ref_name] in $block_masters} {
+      set margin [expr {$hold_margin + $block_margin}]
+    }
+    if {[$start is_top_level_port]} {
+      set clock [get_property $path_end startpoint_clock]
+      if {$clock ne "" && [dict exists $port_margins [get_property $clock full_name]]} {
+        set margin [expr {$hold_margin + [dict get $port_margins [get_property $clock full_name]]}]
+      }
+    }
+    if {$slack < $margin && ![dict exists $left_short [get_full_name $pin]]} {
+      dict set short_pins [get_full_name $pin] [list $pin $slack $margin]
     }
   }
-  if {$slack < $margin} {
-    dict set short_pins [get_full_name $pin] [list $pin $slack $margin]
+  dict for {name entry} $short_pins {
+    lassign $entry pin slack margin
+    if {[$pin is_top_level_port]} {
+      puts "left short: $name, an output port, hold [format %.1f $slack] ps"
+      dict set left_short $name $slack
+      continue
+    }
+    set count [expr {int(ceil(($margin - $slack) / $buffer_hold_delay))}]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $count * $buffer_setup_delay} {
+      puts "left short: $name, hold [format %.1f $slack] ps with setup [format %.1f $setup_slack] ps"
+      dict set left_short $name $slack
+      continue
+    }
+    set origin [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    set location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]]
+    for {set index 0} {$index < $count} {incr index} {
+      incr hold_added
+      insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $location -buffer_name eco_timing_hold -net_name eco_timing_hold_net
+    }
+    puts "hold buffers on $name: $count for [format %.1f $slack] ps against [format %.1f $margin]"
+  }
+  set round_added [expr {$hold_added - $added_before}]
+  puts "hold round $hold_round: $round_added buffers on [dict size $short_pins] short pins"
+  if {$round_added == 0} {
+    break
   }
 }
-set hold_added 0
-set hold_left 0
-dict for {name entry} $short_pins {
-  lassign $entry pin slack margin
-  if {[$pin is_top_level_port]} {
-    puts "left short: $name, an output port, hold [format %.1f $slack] ps"
-    incr hold_left
-    continue
-  }
-  set count [expr {int(ceil(($margin - $slack) / $buffer_hold_delay))}]
-  set setup_slack [get_property $pin slack_max]
-  if {$setup_slack < $count * $buffer_setup_delay} {
-    puts "left short: $name, hold [format %.1f $slack] ps with setup [format %.1f $setup_slack] ps"
-    incr hold_left
-    continue
-  }
-  set origin [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-  set location [list [ord::dbu_to_microns [lindex $origin 0]] [ord::dbu_to_microns [lindex $origin 1]]]
-  for {set index 0} {$index < $count} {incr index} {
-    incr hold_added
-    insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location $location -buffer_name eco_timing_hold -net_name eco_timing_hold_net
-  }
-  puts "hold buffers on $name: $count for [format %.1f $slack] ps against [format %.1f $margin]"
-}
-puts "hold buffers added: $hold_added on [dict size $short_pins] pins, $hold_left pins left short"
+puts "hold buffers added: $hold_added, [dict size $left_short] pins left short"
 
 # Setup, in the functional mode as sign-off times it: scan controls held at
 # their functional values. On each short path the cell with the longest
