@@ -63,6 +63,8 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              FAIL slack (setup SS, hold FF)
 28  all four                 f942d97    GDS, sign-off           +52.1     0         +4.6 FF   0        0     timing stage: 10 hold buffers, 1 cell
                                                                                                              resized; slices PASS; tops fail only a stale pending row
+29  all four                 5ad2c92    GDS, sign-off PASS      +52.1     0         +4.6 FF   0        0     release 1.0 from an empty build folder;
+                                                                                                             four SIGNOFF PASS, own checks pass
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -96,7 +98,9 @@ supply-stripe variant's markers in 36 windows. Run 26's row gives the
 base top's figures; the other three configurations are in its record. Run
 27's row gives the base top's slack; its DRC verdict was lost with the
 machine before it was read. Run 28's row gives the base top's sign-off
-figures; its DRC column counts M4.W.3 markers (none).
+figures; its DRC column counts M4.W.3 markers (none). Run 29's row does
+the same; the slices' worst setup slack is +5.4 ps (base) and +5.3 ps
+(ECO).
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
@@ -110,7 +114,8 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``21-eco-on-clean-slice.rst``, ``22-top-signoff.rst``,
 ``23-top-flat-hold-margins.rst``, ``24-eco-top.rst``,
 ``25-bank-pin-metal.rst``, ``26-release-candidate.rst``,
-``27-bank-straps-in-flow.rst``, ``28-top-timing-stage.rst``.
+``27-bank-straps-in-flow.rst``, ``28-top-timing-stage.rst``,
+``29-release.rst``.
 The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``,
 the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png`` (the top of
-run 23).
+run 29).

@@ -10,29 +10,19 @@ registers are in `doc/interface.rst`.
 
 ![qm_top routed](runs/qm_top_routed.png)
 
-**Status.** Run 28 (commit f942d97) is a build from an empty folder with
-the top's last timing stage (`5_5_timing`, `flow/scripts/timing_eco.tcl`)
-and the bank straps in the slice's final stage:
+**Status.** Release 1.0 is commit 5ad2c92, built by run 29 from an empty
+build folder. Every level of both revisions is signed off:
 
 | configuration | verdict | checks |
 |---|---|---|
-| `qm_slice` | SIGNOFF PASS | 28 passed (run 28, the same figures as run 27) |
-| `qm_slice_eco` | SIGNOFF PASS | 29 passed (run 28) |
-| `qm_top` | SIGNOFF FAIL, not signed off | 28 passed; slack failed only on its stale pending row (setup +52.1 ps, hold +4.56 ps); DRC passes with the bank straps (run 28) |
-| `qm_top_eco` | SIGNOFF FAIL, not signed off | 29 passed; as `qm_top` (run 28) |
+| `qm_slice` | SIGNOFF PASS | 28 passed (run 29) |
+| `qm_slice_eco` | SIGNOFF PASS | 29 passed (run 29) |
+| `qm_top` | SIGNOFF PASS | 29 passed (run 29) |
+| `qm_top_eco` | SIGNOFF PASS | 30 passed (run 29) |
 
-Run 27 had both tops failing slack (setup -6.1 ps at SS, hold -5.8 ps at
-FF); the timing stage repairs both paths on the routed database (10 hold
-buffers, one buffer resized). The pending rows for slack are removed and
-`signoff/pending` is empty; the tops' runs on the emptied file did not finish
-this session. The tops' DRC passes with no M4.W.3 marker, so `make
-drc-nested-banks` is no longer needed as a stand-in; it is still in the
-tree. The own checks pass on
-run 28 in the base revision (flat func hold +0.2 ps at FF, targets skew
-55.0 ps and mean 584.8 ps, scan shift, four-state); on the ECO revision
-check-eco, scan shift and four-state pass, flat timing was not run. Release
-1.0 is not declared while the tops are not signed off. The tables below
-still give run 26's top figures where run 28 has none.
+`signoff/pending` is empty. The project's own checks pass on the same build
+in both revisions (see below). The hand-off views of both revisions are
+written by `make handoff`, with a MANIFEST that names the commit.
 
 **RTL freeze.** The RTL is frozen at commit 795f956, the last commit that
 changed `rtl/`. The outline that goes with it: slice 52.92 x 211.14 um
@@ -49,8 +39,8 @@ Figures through the banks rest on typical-only models and are estimates.
 
 | target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
-| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (runs 15, 20 and 26); top +45.8 ps at SS (runs 23 and 26); flat +3.3 ps at SS (run 26) | slice +5.3 ps at SS (runs 21 and 26); top +45.1 ps at SS (run 26); flat +3.6 ps (run 26) |
-| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 26); top +17.7 ps SS, +12.3 ps TT, +6.8 ps FF (run 26); flat +17.4 ps SS, +1.5 ps FF in func, +3.7 ps FF in shift (run 26; run 22 had -16.9 ps FF before the margins of run 23) | slice +18.3 ps SS, +11.1 ps TT, +4.5 ps FF (run 26); top +17.7 ps SS, +12.3 ps TT, +6.8 ps FF (run 26); flat +17.4 ps SS, +1.2 ps FF in func (run 26) |
+| core clock | 1.25 ns, setup slack >= 0 | slice +5.4 ps at SS (runs 15 to 29); top +52.1 ps at SS (runs 28 and 29); flat +5.4 ps at SS (run 29) | slice +5.3 ps at SS (runs 21 to 29); top +52.1 ps at SS (runs 28 and 29); flat +5.3 ps at SS (run 29) |
+| hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 29); top +16.9 ps SS, +10.3 ps TT, +4.6 ps FF (run 29); flat +13.8 ps SS, +0.2 ps FF in func, +16.5 ps SS and +1.3 ps FF in shift (run 29; run 22 had -16.9 ps FF before the margins of run 23) | slice +18.3 ps SS, +11.1 ps TT, +4.5 ps FF (run 29); top +16.9 ps SS, +10.3 ps TT, +4.6 ps FF (run 29); flat +11.1 ps SS, +0.6 ps FF in func, +16.5 ps SS and +1.1 ps FF in shift (run 29) |
 | enqueue and dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 each | 16,000 each |
 | latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | enqueue 8, dequeue 6 |
 | slice utilization | 54% | 54.2% synthesized with scan flops and banks, 57.4% routed with repair, hold and clock buffers (run 15) | 69 cells more, 57.5% routed (run 21) |
@@ -59,11 +49,11 @@ Figures through the banks rest on typical-only models and are estimates.
 | SLVT share | at most 25% of cells | slice 1.1%, top 0.5%, whole block 1.1% (run 12) | -- |
 | slice cells | 50,000 (75,000 synthesized) | 33,847 synthesized (run 15) | 33,861 synthesized |
 | top's own cells | 28,000 (42,000 synthesized) | 16,258 synthesized | same top |
-| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers: 584.7 ps mean, 55.2 ps spread (561.5 to 616.8), `make targets` passes (run 26); slice alone 265.6 ps mean, 53.1 ps spread (run 15) | flat at SS over 30,820 registers: 584.7 ps mean, 55.2 ps spread (run 26); slice alone 265.6 ps mean, 53.0 ps spread (run 21) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 26); top 2.08% VDD, 2.23% VSS with the slices' own drop inside (run 26) | slice 0.42% VDD, 0.46% VSS (run 26); top 2.08% VDD, 2.23% VSS (run 26) |
+| clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers: 584.8 ps mean, 55.0 ps spread (561.7 to 616.8), `make targets` passes (run 29); slice alone 265.6 ps mean, 53.1 ps spread (run 15) | flat at SS over 30,820 registers: 584.8 ps mean, 55.0 ps spread (561.7 to 616.7), `make targets` passes (run 29); slice alone 265.6 ps mean, 53.0 ps spread (run 21) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 29); top 2.08% VDD, 2.23% VSS with the slices' own drop inside (run 29) | slice 0.42% VDD, 0.46% VSS (run 29); top 2.08% VDD, 2.23% VSS (run 29) |
 | port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; sdc, constrained and exceptions pass at both levels | the same |
-| slew | 0.32 ns | slice passes (run 26); top passes, worst 0.287 ns (run 26) | slice passes; top worst 0.287 ns (run 26) |
-| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 26); top LVS passes; DRC open on 4,313 M4.W.3 markers at the nested banks' via landings only (run 26); straps over the bank pins clear them in a trial, not yet built | slice DRC and LVS pass (run 26); top LVS passes, DRC as the base (run 26) |
+| slew | 0.32 ns | slice passes, worst 0.257 ns (run 29); top passes, worst 0.288 ns (run 29) | slice passes; top worst 0.288 ns (run 29) |
+| DRC, LVS | none beyond a stock block's | slice DRC and LVS pass (run 29); top DRC and LVS pass, with the bank straps in the slice (runs 28 and 29) | slice DRC and LVS pass (run 29); top DRC and LVS pass (run 29) |
 
 The bench's functional checks (`signoff run --only
 lock,design,bench,mutants,coverage`) pass at both levels with 12 runs, and
@@ -88,14 +78,15 @@ that a head cache whose entry 0 never hits is found to differ (cycle 4) and
 that a head bank writing to the wrong address fails the dequeue lemma.
 
 The project's own checks (`make own-checks`, outside CI; `make
-own-checks-eco` for the ECO revision) on run 26, both revisions: the scan
-shift simulation passes all 60 top chains and all 7 slice chains, the
+own-checks-eco` for the ECO revision) pass on run 29 in both revisions. The
+scan shift simulation passes all 60 top chains and all 7 slice chains, the
 four-state check passes, and the targets pass (utilization, channels, SLVT
 share, clock spread and mean insertion delay, pin sides and layers). Flat
 timing loads each mode's SDC as sign-off does (func at 1.25 ns, shift at
 10 ns, SS and FF) and passes in every session. Run 22 failed it on the hold
 paths that run 23's margins fixed. `make drc-nested-banks` places every
-M4.W.3 marker of each top's DRC inside a bank of a slice. Each own check has
+M4.W.3 marker of each top's DRC inside a bank of a slice; since run 28 the
+tops have none. Each own check has
 a failing case that is seen to fail, `make check-eco-bad` among them. On
 runs 11 and 12, flat and slice-alone hold inside a slice differ by at most
 0.3 ps, so the slice's hold margin needs no allowance for its context.
