@@ -42,7 +42,7 @@ R8   serious    The per-word bitmap update may push the slice  The allocator is 
                 to 33,000 to 44,000 cells, past its outline.   ``PAGES`` is then set, and the outline is      pages, so ``PAGES`` is 1,536)
                                                                derived from the first full synthesis.         and run 04 (outline)
 R9   moderate   With each bump a single feed point the top's   The split is 0.5% in the slice and 2.5% in the ``signoff run`` ir at both
-                grid reads about 2.2% of drop, over a 2.0%     top, and each bump is entered as points along  levels (not yet run)
+                grid reads about 2.2% of drop, over a 2.0%     top, and each bump is entered as points along  levels (both pass, run 29)
                 share.                                         the straps under its pad.
 ==== ========== ============================================== ============================================== ==============================
 
@@ -96,7 +96,7 @@ id   severity   failing case                                   fix or reason for
 ==== ========== ============================================== ============================================== ==============================
 E1   serious    The ECO starts from run 11's database, which   The ECO copies the base final database only    the base slice's routed hold
                 has -8.4 ps of FF hold on scan paths, so its   after that database passes sign-off, hold      repair and sign-off (base
-                own hold check fails on untouched paths.       included.                                      flow, not yet passed)
+                own hold check fails on untouched paths.       included.                                      flow, SIGNOFF PASS in run 29)
 E2   moderate   At 2,048 pages two queues at 2 pages leave     None needed. At 1,536 pages the 64 rings have  bench ``reserve_last_page``
                 at least 60 pages free, so the last-page and   room for 2,048, so slice 0 can be full with    and ``reserve_limits`` (pass
                 full-slice cases cannot be built.              queues at any count. The runs now say how the  on the ECO revision at both
@@ -129,6 +129,6 @@ E8   moderate   The route step names no method that avoids     The patch nets' w
                                                                own, as the routed hold stage does since run   ECO's sign-off
                                                                13 (12 buffers, no marker).
 E9   minor      The +135 ps margin ignores the reading's       Margin quoted as +128 ps. Path slack and free  ECO timing run record and
-                7.3 ps optimism, and the free room is from     room are taken again as recorded runs.         sign-off at SS (not yet run)
-                run 04.
+                7.3 ps optimism, and the free room is from     room are taken again as recorded runs.         sign-off at SS (+5.3 ps, run
+                run 04.                                                                                       29)
 ==== ========== ============================================== ============================================== ==============================
