@@ -36,6 +36,8 @@ reason from a report, a review or a failing test.
 Slack is at SS 0.63 V 100 C with 5% OCV, the 10% bank derate and 35 ps of
 setup uncertainty. Routed figures are `signoff`'s, on extracted parasitics.
 Figures through the banks rest on typical-only models and are estimates.
+Run 29 is the build of commit 5ad2c92; the runs it names are recorded in
+`runs/`.
 
 | target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
@@ -43,12 +45,12 @@ Figures through the banks rest on typical-only models and are estimates.
 | hold | >= 0 at SS and FF | slice +18.4 ps SS, +11.2 ps TT, +4.5 ps FF (run 29); top +16.9 ps SS, +10.3 ps TT, +4.6 ps FF (run 29); flat +13.8 ps SS, +0.2 ps FF in func, +16.5 ps SS and +1.3 ps FF in shift (run 29; run 22 had -16.9 ps FF before the margins of run 23) | slice +18.3 ps SS, +11.1 ps TT, +4.5 ps FF (run 29); top +16.9 ps SS, +10.3 ps TT, +4.6 ps FF (run 29); flat +11.1 ps SS, +0.6 ps FF in func, +16.5 ps SS and +1.1 ps FF in shift (run 29) |
 | enqueue and dequeue throughput | 16,000 cells per 1,000 cycles | 16,000 each | 16,000 each |
 | latency, pin to pin | at most 10 cycles | enqueue 8, dequeue 6 | enqueue 8, dequeue 6 |
-| slice utilization | 54% | 54.2% synthesized with scan flops and banks, 57.4% routed with repair, hold and clock buffers (run 15) | 69 cells more, 57.5% routed (run 21) |
+| slice utilization | 54% | 54.2% synthesized with scan flops and banks (run 29), 57.4% routed with repair, hold and clock buffers (run 15) | 69 cells more, 57.5% routed (run 21) |
 | ECO size | at most 250 cells added or moved, no clock cell changed | -- | 69 added, 0 moved, resized or removed; 0 of 714 clock-tree cells changed; 8 new flops on existing leaves (`make check-eco`, run 21) |
-| channels between slices | at most 12 um | 9.29 um (run 05) | same top |
-| SLVT share | at most 25% of cells | slice 1.1%, top 0.5%, whole block 1.1% (run 12) | -- |
-| slice cells | 50,000 (75,000 synthesized) | 33,847 synthesized (run 15) | 33,861 synthesized |
-| top's own cells | 28,000 (42,000 synthesized) | 16,258 synthesized | same top |
+| channels between slices | at most 12 um | 9.29 um (`make targets`, run 29) | same top, 9.29 um (run 29) |
+| SLVT share | at most 25% of cells | slice 0.8%, top 1.0%, whole block 0.8% (run 29) | slice 0.8%, top 1.0%, whole block 0.8% (run 29) |
+| slice cells | 50,000 (75,000 synthesized) | 33,847 synthesized (run 29) | 33,861 synthesized (run 29) |
+| top's own cells | 28,000 (42,000 synthesized) | 16,258 synthesized (run 29) | same top |
 | clock skew, insertion delay | 100 ps, 595 ps mean | flat at SS over 30,756 registers: 584.8 ps mean, 55.0 ps spread (561.7 to 616.8), `make targets` passes (run 29); slice alone 265.6 ps mean, 53.1 ps spread (run 15) | flat at SS over 30,820 registers: 584.8 ps mean, 55.0 ps spread (561.7 to 616.7), `make targets` passes (run 29); slice alone 265.6 ps mean, 53.0 ps spread (run 21) |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.42% VDD, 0.46% VSS (run 29); top 2.08% VDD, 2.23% VSS with the slices' own drop inside (run 29) | slice 0.42% VDD, 0.46% VSS (run 29); top 2.08% VDD, 2.23% VSS (run 29) |
 | port budgets | ingress 650/625 ps, egress 480/500 ps, ring 4.5 ns | in the SDC; sdc, constrained and exceptions pass at both levels | the same |
