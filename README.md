@@ -114,7 +114,7 @@ levels of the reserved-minimum revision after `make eco-rtl`; the slice from
 RTL through placement with the placed-design check (`make check-setup`), the
 floorplan and scan check (`make check-floorplan`) and its failing case; and
 `signoff run --early` on the placed slice and on the top's netlist. From a
-clean clone with an empty HOME it passed in 24 minutes on commit 8ecc52d.
+clean clone with an empty HOME it passed in 14 minutes on commit a5c90f1.
 
 ## Building
 
