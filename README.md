@@ -36,8 +36,8 @@ reason from a report, a review or a failing test.
 Slack is at SS 0.63 V 100 C with 5% OCV, the 10% bank derate and 35 ps of
 setup uncertainty. Routed figures are `signoff`'s, on extracted parasitics.
 Figures through the banks rest on typical-only models and are estimates.
-Run 29 is the build of commit 5ad2c92; the runs it names are recorded in
-`runs/`.
+Each figure names the run that made it (records in `runs/`); run 29 is the
+build of commit 5ad2c92.
 
 | target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
