@@ -50,14 +50,14 @@ TIMING_STAGE :=
 FINAL_DB := $(BUILD_DIR)/5_4_hold.odb
 endif
 
-# The top's SDC leaves the scan controls free when QM_FLOW is set.
-export QM_FLOW := 1
-
 # A stage reads only the design section of the settings and its own ones.
 settings = awk -v keep="design $(1)" 'BEGIN { split(keep, names, " "); for (i in names) wanted[names[i]] = 1 } /^\# [a-z]+$$/ { on = ($$2 in wanted) } on' $(CONFIG)
 
 # A stage runs again only when the content of its inputs changes. Each
 # output keeps the SHA-1 of its inputs beside it, so file dates play no part.
+# Stages run with QM_FLOW set, under which the top's SDC leaves the scan
+# controls free so that shift paths also get hold repair. Nothing else gets
+# it: sign-off and our own checks read the SDC with the scan controls held.
 # $(call stage,name,inputs,output,command,sections)
 define stage
 	@mkdir -p $(BUILD_DIR)/logs
@@ -67,12 +67,13 @@ define stage
 	else \
 	  echo "$(1)"; \
 	  rm -f $(3).sha1; \
+	  export QM_FLOW=1; \
 	  $(4) > $(BUILD_DIR)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/$(1).log; exit 1; }; \
 	  echo $$sum > $(3).sha1; \
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final clock-report route-report report views image-routed check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-slice-eco-function ci-top-eco-function ci-flow signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks own-checks-eco clean
+.PHONY: synth floorplan place cts route final clock-report route-report report views image-routed check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-slice-eco-function ci-top-eco-function ci-flow signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks own-checks-eco own-checks-eco-main own-drc-checks-eco clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl,synthesis)
@@ -176,14 +177,82 @@ views: final
 	$(call stage,7_views_fast,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_fast.lib,CORNER=FF $(OPENROAD) $(SCRIPTS)/views.tcl,grid)
 
 # Every level rebuilt to GDS and its views, the sign-off command on each,
-# and the project's own checks. Runs outside CI; every part runs even when
-# an earlier one fails, and the target fails if any did.
+# and the project's own checks, outside CI. A part starts as soon as what it
+# reads exists, so the slices' sign-off runs beside the top's build and both
+# tops' sign-off runs side by side. Parts off the longest path (slice, top
+# build, top sign-off) run at lower priority. The own checks run one session
+# at a time, because a flat timing session takes 11 GB beside two top runs.
+# Every part runs even when another one fails, and each leaves its exit
+# status in build/signoff_parts; the target fails if any part failed or did
+# not run.
+SIGNOFF_PARTS := build/signoff_parts
+SIGNOFF_RESULTS := slice top slice-eco top-eco own own-eco own-drc own-drc-eco
+SIDE := nice -n 5
+
 signoff:
+	@rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
+	@date -u +"start %F %T" > $(SIGNOFF_PARTS)/times
+	-$(MAKE) -k -j 8 --no-print-directory signoff-parts
+	@date -u +"end %F %T" >> $(SIGNOFF_PARTS)/times
+	@status=0; \
+	for part in $(SIGNOFF_RESULTS); do \
+	  result=$$(cat $(SIGNOFF_PARTS)/$$part 2>/dev/null || echo "not run"); \
+	  printf '%-12s %s\n' "$$part" "$$result"; \
+	  [ "$$result" = "exit 0" ] || status=1; \
+	done; \
+	cat $(SIGNOFF_PARTS)/times; \
+	exit $$status
+
+# $(call part,name,command) runs a command and keeps its exit status
+part = { $(2); echo "exit $$?" > $(SIGNOFF_PARTS)/$(1); date -u +"$(1) %F %T" >> $(SIGNOFF_PARTS)/times; }
+
+.PHONY: signoff-parts signoff-build-slice signoff-build-top signoff-build-slice-eco signoff-build-top-eco
+.PHONY: signoff-run-slice signoff-run-top signoff-run-slice-eco signoff-run-top-eco
+.PHONY: signoff-own signoff-own-eco signoff-own-drc signoff-own-drc-eco
+
+signoff-parts: signoff-run-slice signoff-run-top signoff-run-slice-eco signoff-run-top-eco \
+  signoff-own signoff-own-eco signoff-own-drc signoff-own-drc-eco
+
+signoff-build-slice:
 	$(MAKE) views LEVEL=qm_slice
+
+signoff-build-top: signoff-build-slice
 	$(MAKE) views LEVEL=qm_top
-	$(MAKE) eco-layout
+
+signoff-build-slice-eco: signoff-build-slice
+	$(SIDE) $(MAKE) eco-layout
+	$(SIDE) $(MAKE) eco-rtl
+	$(SIDE) $(MAKE) --no-print-directory eco-synth-slice LEVEL=qm_slice BUILD_DIR=$(ECO_SLICE)
+	$(SIDE) $(MAKE) eco-views
+
+signoff-build-top-eco: signoff-build-top signoff-build-slice-eco
 	$(MAKE) eco-synth eco-top
-	$(MAKE) -k signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks own-checks-eco
+
+signoff-run-slice: signoff-build-slice
+	@$(call part,slice,$(SIDE) $(MAKE) signoff-slice)
+
+signoff-run-slice-eco: signoff-build-slice-eco
+	@$(call part,slice-eco,$(SIDE) $(MAKE) signoff-slice-eco)
+
+# The top's runs read their slice's report.
+signoff-run-top: signoff-build-top signoff-run-slice
+	@$(call part,top,$(MAKE) signoff-top)
+
+signoff-run-top-eco: signoff-build-top-eco signoff-run-slice-eco
+	@$(call part,top-eco,$(MAKE) signoff-top-eco)
+
+signoff-own: signoff-build-top
+	@$(call part,own,$(SIDE) $(MAKE) -j 1 -k own-sim-checks own-sim-checks-bad own-sta-checks own-sta-checks-bad)
+
+signoff-own-eco: signoff-own signoff-build-top-eco
+	@$(call part,own-eco,$(SIDE) $(MAKE) -j 1 own-checks-eco-main)
+
+# The nested-bank DRC check reads the top's DRC markers.
+signoff-own-drc: signoff-run-top
+	@$(call part,own-drc,$(MAKE) -j 1 own-drc-checks)
+
+signoff-own-drc-eco: signoff-run-top-eco signoff-own-drc
+	@$(call part,own-drc-eco,$(MAKE) -j 1 own-drc-checks-eco)
 
 signoff-slice:
 	signoff run signoff/qm_slice.toml -j 6
@@ -191,8 +260,6 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/qm_top.toml -j 6
 
-# The top's runs read their slice's report, so each slice runs first (the
-# order of the list in the signoff target).
 signoff-slice-eco:
 	signoff run signoff/qm_slice_eco.toml -j 6
 
@@ -202,7 +269,9 @@ signoff-top-eco:
 own-checks: own-sim-checks own-sim-checks-bad own-sta-checks own-sta-checks-bad own-drc-checks
 
 # The same checks on the reserved-minimum revision, and its change report
-own-checks-eco:
+own-checks-eco: own-checks-eco-main own-drc-checks-eco
+
+own-checks-eco-main:
 	@status=0; \
 	$(MAKE) scan-shift LEVEL=qm_slice SCAN_NETLIST=build/qm_slice_eco/6_final.v CHECKS_SIM=build/checks_sim_eco || status=1; \
 	$(MAKE) scan-shift LEVEL=qm_top SCAN_BLOCK_NETLIST=build/qm_slice_eco/6_final.v CHECKS_SIM=build/checks_sim_eco || status=1; \
@@ -210,8 +279,10 @@ own-checks-eco:
 	$(MAKE) targets TARGETS_SLICE_DB=build/qm_slice_eco/6_final.odb TARGETS_TOP_DB=build/qm_top_eco/6_final.odb CHECKS_DIR=build/checks_sta_eco || status=1; \
 	$(MAKE) eco-rtl && sh scripts/four_state.sh build/checks_sim_eco/four_state build/eco/rtl || status=1; \
 	$(MAKE) check-eco check-eco-bad || status=1; \
-	$(MAKE) drc-nested-banks DRC_VIOLATIONS=build/signoff/qm_top_eco/drc/violations.txt DRC_SLICE_DEF=build/qm_slice_eco/6_final.def || status=1; \
 	exit $$status
+
+own-drc-checks-eco:
+	$(MAKE) drc-nested-banks DRC_VIOLATIONS=build/signoff/qm_top_eco/drc/violations.txt DRC_SLICE_DEF=build/qm_slice_eco/6_final.def
 
 clean:
 	rm -rf $(BUILD_DIR)
