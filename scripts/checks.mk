@@ -157,20 +157,32 @@ own-sta-checks-bad:
 MUTANT_PROOFS_DIR ?= build/checks_mutants
 MUTANT_PROOF_SECONDS ?= 1200
 MUTANT_PROOF_CASES := slot_cache_entry0 head_bank_write head_cache_reset
+MUTANT_PROOFS_ABS = $(abspath $(MUTANT_PROOFS_DIR))
 
-.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-eco
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proofs-eco mutant-proofs-eco-bad
 
 mutant-proofs:
 	MUTANT_PROOF_SECONDS=$(MUTANT_PROOF_SECONDS) sh scripts/mutant_proofs.sh $(MUTANT_PROOFS_DIR) $(MUTANT_PROOF_CASES)
 
-# The same proofs on the reserved-minimum revision's RTL (make eco-rtl), from
-# a folder whose rtl/ is that copy. The lane scope's wrapper does not connect
-# the new reserved_min input of qm_admission.
+# ECO proofs in a folder whose rtl/ is the reserved-minimum revision's copy
+# (make eco-rtl); arguments: work folder name, cases
+mutant_proofs_eco = rm -rf $(MUTANT_PROOFS_ABS)/$(1)_root && mkdir -p $(MUTANT_PROOFS_ABS)/$(1)_root && \
+  cp -r $(ECO_DIR)/rtl $(MUTANT_PROOFS_ABS)/$(1)_root/rtl && \
+  ln -s $(CURDIR)/scripts $(CURDIR)/tests $(MUTANT_PROOFS_ABS)/$(1)_root/ && \
+  cd $(MUTANT_PROOFS_ABS)/$(1)_root && \
+  MUTANT_PROOF_SECONDS=$(MUTANT_PROOF_SECONDS) sh scripts/mutant_proofs.sh $(MUTANT_PROOFS_ABS)/$(1) $(2)
+
+# The same proofs on the ECO's RTL. The lane scope reads qm_admission's new
+# reserved_min as a free input shared by both designs.
 mutant-proofs-eco: eco-rtl
-	rm -rf $(MUTANT_PROOFS_DIR)/eco_root && mkdir -p $(MUTANT_PROOFS_DIR)/eco_root
-	cp -r $(ECO_DIR)/rtl $(MUTANT_PROOFS_DIR)/eco_root/rtl
-	ln -s $(CURDIR)/scripts $(CURDIR)/tests $(MUTANT_PROOFS_DIR)/eco_root/
-	cd $(MUTANT_PROOFS_DIR)/eco_root && MUTANT_PROOF_SECONDS=$(MUTANT_PROOF_SECONDS) sh scripts/mutant_proofs.sh $(CURDIR)/$(MUTANT_PROOFS_DIR)/eco $(MUTANT_PROOF_CASES)
+	$(call mutant_proofs_eco,eco,$(MUTANT_PROOF_CASES))
+
+# An ECO admission whose even lane ignores the reserved minimum changes the
+# enqueue results, so its proof must find the difference.
+mutant-proofs-eco-bad: eco-rtl
+	@mkdir -p $(MUTANT_PROOFS_DIR)
+	! ($(call mutant_proofs_eco,eco_bad,bad_reserved_min_ignored)) > $(MUTANT_PROOFS_DIR)/eco_bad.log
+	grep -E '^FAIL  bad_reserved_min_ignored: not equivalent, outputs differ in cycle [0-9]+' $(MUTANT_PROOFS_DIR)/eco_bad.log
 
 # A head cache whose entry 0 never hits changes the dequeue results, so its
 # proof must find the difference. A head bank that writes odd queues' words

@@ -7,7 +7,7 @@ EOT
 read_slang rtl/qm_deq_pipe.v rtl/qm_occupancy.v rtl/qm_page_table.v rtl/qm_slot_cache.v \
   rtl/qm_sram_32x46.v rtl/qm_sram_128x64.v rtl/qm_state_cache.v rtl/qm_clock_gate.v \
   scripts/mutant_dequeue.sv scripts/mutant_lemma_banks.sv scripts/mutant_dequeue_lemma.sv \
-  --top dequeue_lemma
+  --top dequeue_lemma -Werror=unconnected-input-port
 
 hierarchy -top dequeue_lemma
 proc

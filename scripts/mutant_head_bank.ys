@@ -16,7 +16,7 @@ endmodule
 EOT
 read_slang rtl/qm_deq_pipe.v rtl/qm_occupancy.v rtl/qm_page_table.v rtl/qm_slot_cache.v \
   rtl/qm_sram_32x46.v rtl/qm_sram_128x64.v rtl/qm_state_cache.v rtl/qm_clock_gate.v \
-  scripts/mutant_dequeue.sv --top dequeue_lane -G REFERENCE=1
+  scripts/mutant_dequeue.sv --top dequeue_lane -G REFERENCE=1 -Werror=unconnected-input-port
 
 hierarchy -top dequeue_lane
 proc

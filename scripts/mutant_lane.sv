@@ -13,6 +13,7 @@ module even_lane #(
   input  wire        first_found,
   input  wire        second_found,
   input  wire [11:0] grant_page,
+  input  wire [3:0]  reserved_min,
   output wire        request,
   output wire        free_valid,
   output wire [11:0] free_page_used,
@@ -98,13 +99,16 @@ module even_lane #(
     .read_index ({5'd0, d1_index}), .read_nonempty (nonempty), .read_never_dequeued (never_dequeued)
   );
 
+  // Ports of a revision, such as the ECO's reserved_min, connect by name to
+  // the lane's free inputs; the base admission leaves them unused.
   qm_admission u_admission (
     .clk (clk), .rst_n (rst_n), .free_total (free_total), .class_codes (class_codes),
     .even_next_class (view_index[2:0]), .odd_next_class (3'd0),
     .even_valid (e1_valid), .even_pages (e1_pages), .even_needs_page (needs_page),
     .odd_valid (1'b0), .odd_pages (6'd0), .odd_needs_page (1'b0),
     .first_found (first_found), .second_found (second_found),
-    .even_admit (admit), .even_request (request), .odd_admit (), .odd_request ()
+    .even_admit (admit), .even_request (request), .odd_admit (), .odd_request (),
+    .*
   );
 
   // The allocator sets no bitmap bit from a freed page number while its

@@ -17,6 +17,7 @@ module lane_lemma (
   input  wire        first_found,
   input  wire        second_found,
   input  wire [11:0] grant_page,
+  input  wire [3:0]  reserved_min,
   input  wire [4:0]  first_queue
 );
   even_lane #(
@@ -25,9 +26,9 @@ module lane_lemma (
     .clk (clk), .rst_n (rst_n), .enq_valid (enq_valid), .enq_index (enq_index),
     .deq_valid (deq_valid), .deq_index (deq_index), .free_total (free_total),
     .class_codes (class_codes), .first_found (first_found), .second_found (second_found),
-    .grant_page (grant_page), .request (), .free_valid (), .free_page_used (),
-    .enq_rsp_valid (), .enq_rsp_drop (), .enq_rsp_addr (), .note_valid (), .note_queue (),
-    .deq_rsp_valid (), .deq_rsp_empty (), .deq_rsp_addr ()
+    .grant_page (grant_page), .reserved_min (reserved_min), .request (), .free_valid (),
+    .free_page_used (), .enq_rsp_valid (), .enq_rsp_drop (), .enq_rsp_addr (), .note_valid (),
+    .note_queue (), .deq_rsp_valid (), .deq_rsp_empty (), .deq_rsp_addr ()
   );
 
   // Queue under proof

@@ -7,7 +7,7 @@ EOT
 read_slang rtl/qm_enq_pipe.v rtl/qm_deq_pipe.v rtl/qm_page_table.v rtl/qm_slot_cache.v \
   rtl/qm_occupancy.v rtl/qm_admission.v rtl/qm_sram_32x46.v rtl/qm_sram_128x64.v \
   rtl/qm_state_cache.v rtl/qm_clock_gate.v scripts/mutant_lane.sv scripts/mutant_lemma_banks.sv \
-  scripts/mutant_lane_lemma.sv --top lane_lemma
+  scripts/mutant_lane_lemma.sv --top lane_lemma -Werror=unconnected-input-port
 
 hierarchy -top lane_lemma
 proc

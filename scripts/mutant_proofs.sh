@@ -18,9 +18,11 @@ for tool in yosys yosys-abc python3 patch timeout; do
 done
 
 # scope script and macros cut out of it, per case
+# The scope scripts refuse an unconnected input port, since the miter would
+# fix such an input to a constant on each side instead of reading it free.
 scope_of() {
   case $1 in
-    slot_cache_entry0) echo "mutant_lane.ys fakeregfile_128x64" ;;
+    slot_cache_entry0|bad_reserved_min_ignored) echo "mutant_lane.ys fakeregfile_128x64" ;;
     head_bank_write|bad_head_bank_address) echo "mutant_head_bank.ys fakeregfile_128x64 fakeregfile_32x46 private:u_deq.u_head_bank.u_macro" ;;
     head_cache_reset|bad_head_cache_entry0) echo "mutant_dequeue.ys fakeregfile_32x46 fakeregfile_128x64" ;;
     *) return 1 ;;
@@ -28,7 +30,8 @@ scope_of() {
 }
 
 # Lemma script, for a scope that assumes a lemma. The lemma is proved on the
-# original and on the mutant, since the miter assumes it in both.
+# original and on the mutant, since the miter assumes it in both. A bad case
+# that must differ needs none: a difference found under the assumption is real.
 lemma_of() {
   case $1 in
     slot_cache_entry0) echo "mutant_lane_lemma.ys" ;;
