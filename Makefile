@@ -1,34 +1,42 @@
 # Impatiens-QM implementation flow (make place LEVEL=qm_slice, and so on)
 
 LEVEL ?= qm_slice
+# A level is a module with settings of its own. The 2,048-page derivative's
+# levels (qm_slice_p2048, qm_top_p2048) build the same modules as qm_slice
+# and qm_top, and the derivative's top reads its own slice.
+MODULE := $(patsubst %_p2048,%,$(LEVEL))
+VARIANT := $(patsubst $(MODULE)%,%,$(LEVEL))
+SLICE_DIR := build/qm_slice$(VARIANT)
 # Set from LEVEL every time, so that a nested make for another level does not
 # inherit the exported folder of its parent.
 BUILD_DIR := build/$(LEVEL)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 CONFIG := flow/$(LEVEL)/config.tcl
+# A derivative's settings start from its module's own.
+CONFIGS := $(sort flow/$(MODULE)/config.tcl $(CONFIG))
 SCRIPTS := flow/scripts
 OPENROAD := openroad -no_init -exit
 IMAGE_RESOLUTION ?= 0.2
 export LEVEL BUILD_DIR RTL_FILES
 
-OPEN_INPUTS := $(SCRIPTS)/open.tcl constraints/$(LEVEL).func.sdc
+OPEN_INPUTS := $(SCRIPTS)/open.tcl constraints/$(MODULE).func.sdc
 
 # The slices stand as hard blocks in the top, read from their own views.
-ifeq ($(LEVEL),qm_top)
+ifeq ($(MODULE),qm_top)
 MACRO_SCRIPT := slice_row.tcl
 CTS_SCRIPT := clock_trunk.tcl
 ECO_INPUTS := $(SCRIPTS)/clock_trim.tcl
 REPAIR_INPUTS := $(SCRIPTS)/long_wires.tcl
 REPAIR_COMMAND := $(OPENROAD) $(SCRIPTS)/repair.tcl && $(OPENROAD) $(SCRIPTS)/long_wires.tcl
-HOLD_INPUTS := build/qm_slice/views/qm_slice_typical.lib build/qm_slice/views/qm_slice_fast.lib \
+HOLD_INPUTS := $(SLICE_DIR)/views/qm_slice_typical.lib $(SLICE_DIR)/views/qm_slice_fast.lib \
   $(SCRIPTS)/slew_eco.tcl $(SCRIPTS)/slew_eco_extract.tcl
 # The routed result is checked for slew once more, and routed again in a
 # folder of its own if that added buffers.
 SLEW_COMMAND := && $(OPENROAD) $(SCRIPTS)/slew_eco.tcl \
   && { [ ! -f $(BUILD_DIR)/slew/5_4_hold_grt.odb ] || { BUILD_DIR=$(BUILD_DIR)/slew $(OPENROAD) $(SCRIPTS)/hold_eco_route.tcl \
   && cp $(BUILD_DIR)/slew/5_4_hold.odb $(BUILD_DIR)/5_4_hold.odb; }; }
-OPEN_INPUTS += build/qm_slice/views/qm_slice.lef build/qm_slice/views/qm_slice_slow.lib
-FINAL_INPUTS := build/qm_slice/6_final.gds
+OPEN_INPUTS += $(SLICE_DIR)/views/qm_slice.lef $(SLICE_DIR)/views/qm_slice_slow.lib
+FINAL_INPUTS := $(SLICE_DIR)/6_final.gds
 # The last timing stage on the routed database: extracted and timed at every
 # corner once more, with hold buffers and stronger cells where it is still
 # short, routed again in a folder of its own if it changed a cell.
@@ -51,7 +59,7 @@ FINAL_DB := $(BUILD_DIR)/5_4_hold.odb
 endif
 
 # A stage reads only the design section of the settings and its own ones.
-settings = awk -v keep="design $(1)" 'BEGIN { split(keep, names, " "); for (i in names) wanted[names[i]] = 1 } /^\# [a-z]+$$/ { on = ($$2 in wanted) } on' $(CONFIG)
+settings = awk -v keep="design $(1)" 'BEGIN { split(keep, names, " "); for (i in names) wanted[names[i]] = 1 } /^\# [a-z]+$$/ { on = ($$2 in wanted) } on' $(CONFIGS)
 
 # A stage runs again only when the content of its inputs changes. Each
 # output keeps the SHA-1 of its inputs beside it, so file dates play no part.

@@ -1,8 +1,14 @@
 // Queue-manager slice: 64 queues of four egress ports, two enqueue and two
 // dequeue lanes (even and odd parity), the page allocator, admission and the
 // slice's node of the configuration ring.
+
+// Pages per slice, 1,536 unless the build defines QM_PAGES
+`ifndef QM_PAGES
+`define QM_PAGES 1536
+`endif
+
 module qm_slice #(
-  parameter PAGES = 1536
+  parameter PAGES = `QM_PAGES
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -2,8 +2,14 @@
 // crossbar to the enqueue lanes of eight slices, egress links reach their own
 // slice through boundary registers, and the free-page total is summed here
 // and broadcast back. The top also holds ring node 0 and the reset synchronizers.
+
+// Pages per slice, 1,536 unless the build defines QM_PAGES
+`ifndef QM_PAGES
+`define QM_PAGES 1536
+`endif
+
 module qm_top #(
-  parameter PAGES = 1536
+  parameter PAGES = `QM_PAGES
 ) (
   input  wire         clk,
   input  wire         rst_n,

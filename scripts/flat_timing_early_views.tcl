@@ -17,7 +17,7 @@ foreach macro $macro_masters {
 }
 if {[info exists hard_blocks]} {
   foreach hard_block $hard_blocks {
-    read_liberty build/$hard_block/views/${hard_block}_slow.lib
+    read_liberty [dict get $hard_block_folders $hard_block]/views/${hard_block}_slow.lib
   }
 }
 read_db $::env(EARLY_DB)

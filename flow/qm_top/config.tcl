@@ -5,6 +5,7 @@ set top qm_top
 set func_sdc constraints/qm_top.func.sdc
 set macro_masters {}
 set hard_blocks {qm_slice}
+set hard_block_folders {qm_slice build/qm_slice}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set flop_vt LVT
 # Results repeat exactly only at a fixed thread count.

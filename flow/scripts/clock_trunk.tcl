@@ -85,7 +85,7 @@ set trunk_end $net
 # its pin with every register's clock pin and holds no insertion in its arcs,
 # so such a slice counts with nothing inside.
 set hard_block [lindex $hard_blocks 0]
-set source [open build/$hard_block/views/${hard_block}_slow.lib]
+set source [open [dict get $hard_block_folders $hard_block]/views/${hard_block}_slow.lib]
 regexp {pin\("?clk"?\) *\{[^\}]*?capacitance *: *([\d.]+)} [read $source] -> slice_pin_load
 close $source
 set early_view [expr {$slice_pin_load > 20.0}]
@@ -508,8 +508,8 @@ puts $out [format "slice clock pins: min %.1f ps, max %.1f, with %s ps inside" \
 # A missing report (make clock-report LEVEL=qm_slice) leaves the figure out.
 set slice_report none
 foreach stage {5_route 4_cts} {
-  if {[file exists build/$hard_block/reports/${stage}_SS.txt]} {
-    set slice_report build/$hard_block/reports/${stage}_SS.txt
+  if {[file exists [dict get $hard_block_folders $hard_block]/reports/${stage}_SS.txt]} {
+    set slice_report [dict get $hard_block_folders $hard_block]/reports/${stage}_SS.txt
     break
   }
 }

@@ -61,8 +61,8 @@ foreach macro $macro_masters {
 }
 if {[info exists hard_blocks]} {
   foreach hard_block $hard_blocks {
-    lappend cell_lef build/$hard_block/views/$hard_block.lef
-    lappend cell_gds build/$hard_block/6_final.gds
+    lappend cell_lef [dict get $hard_block_folders $hard_block]/views/$hard_block.lef
+    lappend cell_gds [dict get $hard_block_folders $hard_block]/6_final.gds
   }
 }
 exec $::env(PYTHON_EXE) flow/scripts/stream_gds.py \

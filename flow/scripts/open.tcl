@@ -22,7 +22,7 @@ foreach macro $macro_masters {
 set corner_name [dict get {SS slow TT typical FF fast} $corner]
 if {[info exists hard_blocks]} {
   foreach hard_block $hard_blocks {
-    read_liberty build/$hard_block/views/${hard_block}_$corner_name.lib
+    read_liberty [dict get $hard_block_folders $hard_block]/views/${hard_block}_$corner_name.lib
   }
 }
 
@@ -37,7 +37,7 @@ if {[file extension $checkpoint] eq ".v"} {
   }
   if {[info exists hard_blocks]} {
     foreach hard_block $hard_blocks {
-      read_lef build/$hard_block/views/$hard_block.lef
+      read_lef [dict get $hard_block_folders $hard_block]/views/$hard_block.lef
     }
   }
   read_verilog $checkpoint

@@ -34,9 +34,15 @@ foreach lib [concat $abc_libs $cell_libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# design
+# design, with the level's defines (the derivative's page count)
+set define_args {}
+if {[info exists verilog_defines]} {
+  foreach define $verilog_defines {
+    lappend define_args -D$define
+  }
+}
 foreach file $::env(RTL_FILES) {
-  read_verilog -defer -sv $file
+  read_verilog -defer -sv {*}$define_args $file
 }
 hierarchy -check -top $top
 

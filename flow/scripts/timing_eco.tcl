@@ -37,7 +37,7 @@ foreach corner $corners {
   if {[info exists hard_blocks]} {
     set corner_name [dict get {SS slow TT typical FF fast} $corner]
     foreach hard_block $hard_blocks {
-      read_liberty -corner $corner build/$hard_block/views/${hard_block}_$corner_name.lib
+      read_liberty -corner $corner [dict get $hard_block_folders $hard_block]/views/${hard_block}_$corner_name.lib
     }
   }
 }
