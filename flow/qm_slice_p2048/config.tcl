@@ -5,8 +5,8 @@ source flow/qm_slice/config.tcl
 set verilog_defines {QM_PAGES=2048}
 
 # floorplan
-# 6,687 um2 of cells, scan flops and banks at 54.2%, 830 rows tall
-set core_width 55.08
+# 6,687 um2 of cells, scan flops and banks at 54.0%, 830 rows tall
+set core_width 55.296
 set core_height 224.10
 
 # pins

@@ -6,9 +6,9 @@ set verilog_defines {QM_PAGES=2048}
 set hard_block_folders {qm_slice build/qm_slice_p2048}
 
 # floorplan
-# eight 56.16 um slices at a 65.664 um pitch (9.50 um channels) behind the
+# eight 56.376 um slices at a 65.664 um pitch (9.29 um channels) behind the
 # same 20.7 um west strip, 17.3 um south strip and 22.7 um north strip
-set core_width 539.136
+set core_width 539.352
 set core_height 265.14
 
 # macros
@@ -32,5 +32,5 @@ set pin_groups [list \
   left:20-[expr {$die_height - 2}] {ring_* scan_* rst_n cfg_rst_n cfg_clk}]
 for {set link 0} {$link < 8} {incr link} {
   set x [expr {0.432 * round(($row_x + $link * $slice_pitch) / 0.432)}]
-  lappend pin_groups bottom:$x-[expr {$x + 56.1}] egr${link}_*
+  lappend pin_groups bottom:$x-[expr {$x + 56.3}] egr${link}_*
 }
