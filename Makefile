@@ -81,7 +81,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final clock-report route-report report views image-routed check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-slice-eco-function ci-top-eco-function ci-flow signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks own-checks-eco own-checks-eco-main own-drc-checks-eco clean
+.PHONY: synth floorplan place cts route final clock-report route-report report views image-routed check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-slice-eco-function ci-top-eco-function ci-slice-p2048-function ci-top-p2048-function ci-flow signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks own-checks-eco own-checks-eco-main own-drc-checks-eco clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl,synthesis)
@@ -152,11 +152,13 @@ check-floorplan-bad: place
 check-setup: place
 	CHECK_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) $(SCRIPTS)/check_setup.tcl
 
-# Continuous integration, in three lanes side by side: each level's sources,
-# bench and mutants, and the slice through placement with its checks and the
-# early sign-off runs of both levels.
+# Continuous integration, in lanes side by side: the sources, bench and
+# mutants of each level, for release 1.0, the reserved-minimum revision and
+# the 2,048-page derivative, and the slice through placement with its checks
+# and the early sign-off runs of both levels.
 ci:
-	$(MAKE) -j 5 ci-slice-function ci-top-function ci-flow ci-slice-eco-function ci-top-eco-function
+	$(MAKE) -j 7 ci-slice-function ci-top-function ci-flow ci-slice-eco-function ci-top-eco-function \
+	  ci-slice-p2048-function ci-top-p2048-function
 
 ci-slice-function:
 	signoff run signoff/qm_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/qm_slice
@@ -170,6 +172,13 @@ ci-slice-eco-function: eco-rtl
 
 ci-top-eco-function: eco-rtl
 	signoff run signoff/qm_top_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/qm_top_eco
+
+# The 2,048-page derivative, from the same sources with QM_PAGES defined
+ci-slice-p2048-function:
+	signoff run signoff/qm_slice_p2048.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/qm_slice_p2048
+
+ci-top-p2048-function:
+	signoff run signoff/qm_top_p2048.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/qm_top_p2048
 
 ci-flow:
 	$(MAKE) place check-setup check-floorplan check-floorplan-bad LEVEL=qm_slice

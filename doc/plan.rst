@@ -24,10 +24,15 @@ Terms
   The usable range is 1,536 to 2,048, although sizes up to 2,560 were
   accepted at the start. A slice's 64 queues hold at most 32 pages each, so
   pages above 2,048 would never be granted and their bitmap words would only
-  cost area. At exactly 2,048, two queues that still have ring room leave at
-  least two pages free, so the no-free-page drop and the even lane's claim on
-  the last page could not happen. At 1,536 both happen once the slice holds
-  all its pages (bench ``full``).
+  cost area. At exactly 2,048 a full slice has every ring full, yet it can
+  still run out of free pages for a cycle. A dequeue that takes a page's last
+  cell lowers ``P`` in D1, a cycle before D2 frees the page, so after two
+  such dequeues in consecutive cycles both queues have ring room while only
+  the first one's page is free. If both queues need a page in E1 in that
+  cycle, the even lane takes the page and the odd enqueue is dropped for want
+  of one. At 1,536 the no-free-page drop and the even lane's claim on the
+  last page happen once the slice holds all its pages, and bench ``full``
+  reaches the two-dequeue case at both sizes.
 
 queue ``q``
   9 bits: slice ``q[8:6]``, port ``q[5:4]``, class ``q[3:0]``. A slice owns 64

@@ -213,6 +213,12 @@ package qm_model;
     int count_reserve_admit;
     int count_reserve_page;
 
+    // Latest cycle in which the even lane took the last free page and the
+    // odd lane was dropped, with both queues
+    longint last_page_cycle;
+    int last_page_even_queue;
+    int last_page_odd_queue;
+
     // Ring image
     bit cfg_in_valid;
     bit [29:0] cfg_in_data;
@@ -330,6 +336,9 @@ package qm_model;
       count_drop_page = 0;
       count_drop_page_odd = 0;
       count_last_page_even = 0;
+      last_page_cycle = -1;
+      last_page_even_queue = -1;
+      last_page_odd_queue = -1;
       count_dequeued = 0;
       count_empty = 0;
       count_page_freed = 0;
@@ -864,6 +873,7 @@ package qm_model;
       int dp [int];
       int head_taken [int];
       bit even_granted [SLICES];
+      int even_queue [SLICES];
       t = int'(cycle % DEPTH);
 
       // D1: head state, empty check and page read
@@ -969,11 +979,17 @@ package qm_model;
                 count_drop_page++;
                 if (k % 2 == 1)
                   count_drop_page_odd++;
-                if (k % 2 == 1 && even_granted[s])
+                if (k % 2 == 1 && even_granted[s]) begin
                   count_last_page_even++;
+                  last_page_cycle = cycle;
+                  last_page_even_queue = even_queue[s];
+                  last_page_odd_queue = q;
+                end
               end
-              else if (k % 2 == 0)
+              else if (k % 2 == 0) begin
                 even_granted[s] = 1;
+                even_queue[s] = q;
+              end
             end
           end
           else if (!admitted)
@@ -1267,6 +1283,9 @@ package qm_model;
                          rcycle, n, node_frame[n][24:18], node_frame[n][29] ? "write" : "read", data, track_list[i][0],
                          track_list_count[i] > 1 ? " or another value still possible" : ""));
       end
+      else if (track_kind[i] >= 2 && track_min[i] == pages && track_max[i] == pages && data != pages)
+        fail($sformatf("cfg cycle %0d slice %0d free count reads %0d with every page free, where the top's pages register reads %0d",
+                       rcycle, n - 1, data, pages));
       else if (data < track_min[i] || data > track_max[i])
         fail($sformatf("cfg cycle %0d node %0d register %0d read 0x%04h outside %0d to %0d", rcycle, n, node_frame[n][24:18], data, track_min[i], track_max[i]));
       if (n > 0 && node_frame[n][24:18] < 4) begin

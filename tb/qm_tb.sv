@@ -546,6 +546,18 @@ module qm_tb;
       ring_read_all(r);
   endtask
 
+  // The pages register of the top node and the free count of every slice,
+  // read on an idle core after a reset. The model expects PAGES from each
+  // slice, as the top reports it, so a slice built with another page count
+  // fails here.
+  task automatic check_free_counts();
+    bit [29:0] frames [$];
+    frames.push_back(frame_of(0, 0, 1, 0));
+    for (int n = 1; n <= 8; n++)
+      frames.push_back(frame_of(0, n, 4, 0));
+    ring_batch(frames);
+  endtask
+
   // Reset both domains, then learn PAGES from the top node
   task automatic start_up();
     bit [15:0] value;
@@ -563,6 +575,7 @@ module qm_tb;
     if (value < 1536 || value > 2560)
       model.fail($sformatf("pages register reads %0d, outside 1536 to 2560", value));
     wait_core_ready();
+    check_free_counts();
   endtask
 
   task automatic require(bit condition, string what);
@@ -936,6 +949,7 @@ module qm_tb;
     require(state == FRAME_ANSWERED, "write taken before the reset answered with ack");
     ring_access(0, 3, 1, 0, value);
     require(value == 16'h9abc, $sformatf("write taken before the reset made after it (class_code_1 of slice 2 reads 0x%04h)", value));
+    check_free_counts();
 
     foreach (queues[i]) begin
       int lane;
@@ -1093,15 +1107,43 @@ module qm_tb;
     return -1;
   endfunction
 
+  // Cells that take a queue to 32 pages with its tail page full
+  function automatic int room_of(int queue);
+    return model.held[queue] == 0 ? 512 : (32 - model.held[queue]) * 16 + 15 - model.tail_offset[queue];
+  endfunction
+
   // Slice 0 must be full. For every pair of neighbouring pages (x, x + 1) of
-  // one bitmap word, exactly those two are freed and then granted to both
-  // lanes in one cycle, so every node of the word's search tree sees its
-  // two lowest free pages split between its halves. Page x comes back from
-  // the odd sink queue, which holds it alone, and x + 1 from whichever queue
-  // has it at its head.
+  // one bitmap word, exactly those two of the word are freed and then
+  // granted to both lanes in one cycle, so every node of the word's search
+  // tree sees its two lowest free pages split between its halves. Page x
+  // comes back from the odd sink queue, which holds it alone, and x + 1 from
+  // whichever queue has it at its head.
+  //
+  // At 2,048 pages a full slice has every ring full, so the sinks are
+  // emptied first. Their pages lie above the word and stay free through the
+  // walk, and every queue of slice 0 is filled to 32 pages after it.
   task automatic walk_word_pairs(int word, int even_sink, int odd_sink);
     int base;
+    int parked;
+    int sinks [2];
+    int index [2];
+    int left [2];
     base = word * 32;
+
+    // sinks emptied
+    sinks = '{even_sink, odd_sink};
+    left = '{model.cells[even_sink], model.cells[odd_sink]};
+    while (left[0] + left[1] > 0) begin
+      for (int k = 0; k < 2; k++) begin
+        if (left[k] > 0 && offer_deq(k, (sinks[k] / 2) % 32))
+          left[k]--;
+      end
+      next_cycle();
+    end
+    drain();
+    parked = model.free_count[0];
+    require(parked == 0 || model.lowest_free(0) >= base + 32, $sformatf("pages of the sinks above word %0d", word));
+
     for (int x = 0; x < 31; x++) begin
       int source;
       int count;
@@ -1125,7 +1167,7 @@ module qm_tb;
         script_deq(i + (source % 2 == 1 ? 16 : 0), source);
       script_run();
       drain();
-      require(model.free_count[0] == 2, $sformatf("pages %0d and %0d alone free", base + x, base + x + 1));
+      require(model.free_count[0] == parked + 2, $sformatf("pages %0d and %0d alone free in word %0d", base + x, base + x + 1, word));
       script_enq(0, 0, even_sink);
       script_enq(0, 1, odd_sink);
       for (int i = 1; i < 16; i++) begin
@@ -1135,6 +1177,28 @@ module qm_tb;
       script_run();
       drain();
     end
+
+    // slice 0 full again
+    if (parked == 0)
+      return;
+    for (int lane = 0; lane < 2; lane++) begin
+      index[lane] = 0;
+      left[lane] = room_of(queue_of(0, lane, 0));
+    end
+    while (index[0] < 32 || index[1] < 32) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        while (left[lane] == 0 && index[lane] < 32) begin
+          index[lane]++;
+          if (index[lane] < 32)
+            left[lane] = room_of(queue_of(0, lane, index[lane]));
+        end
+        if (left[lane] > 0 && offer_enq(lane, queue_of(0, lane, index[lane])))
+          left[lane]--;
+      end
+      next_cycle();
+    end
+    drain();
+    require(model.free_count[0] == 0, "slice 0 full again after the walk");
   endtask
 
   // Every queue of every slot empties, and each slice's free count is read
@@ -1168,7 +1232,7 @@ module qm_tb;
 
   // Each slot takes its queues one at a time to 32 pages with the tail page
   // full and offers two cells more that the ring must drop. A queue is
-  // drained only once about 1,300 pages of its slice are held, so the grants
+  // drained only once most pages of its slice are held, so the grants
   // run up through most of the bitmap after drain_all has freed it.
   task automatic fill_every_ring();
     int index [16];
@@ -1227,25 +1291,37 @@ module qm_tb;
     ring_read_all(4);
   endtask
 
+  // Class codes of the full test's fill, register by register
+  function automatic bit [15:0] fill_codes(int slice, int register);
+    bit [15:0] value;
+    value = register == 2 ? 16'hff33 : 16'hffff;
+    if (slice > 0 && register == slice / 2)
+      value &= ~(16'hff << (8 * (slice % 2)));
+    return value;
+  endfunction
+
   task automatic test_full();
     bit [15:0] value;
     bit [29:0] frames [$];
     int count_then;
+    int last_then;
     int a_queue;
     int b_queue;
     start_up();
 
-    // Code 15 everywhere except classes 4 and 5 of slices 1 to 7, at code 0,
-    // so that slice 0 can run out of pages. Classes 8 and 9 take code 3, whose
-    // threshold (total >> 5) stays above 32 while queues 20 fill late in the
-    // fill, where code 2 would drop them. The writes overlap the start of the
-    // fill, where the total is far above any threshold.
+    // Code 15 everywhere except two classes in each of slices 1 to 7, at
+    // code 0, so that slice 0 can run out of pages. Slice s drops classes 2s
+    // and 2s + 1, so that queues of every class from 2 to 15 climb to a low
+    // threshold and stop on their pages held. Classes 8 and 9 take code 3,
+    // whose threshold (total >> 5) stays above 32 while queues 20 fill late
+    // in the fill, where code 2 would drop them. The writes overlap the start
+    // of the fill, where the total is far above any threshold.
     fork
       begin
         for (int r = 0; r < 4; r++) begin
           frames.delete();
           for (int n = 1; n <= 8; n++)
-            frames.push_back(frame_of(1, n, r, (r == 1 && n > 1) ? 16'hff00 : (r == 2 ? 16'hff33 : 16'hffff)));
+            frames.push_back(frame_of(1, n, r, fill_codes(n - 1, r)));
           ring_batch(frames);
         end
       end
@@ -1275,9 +1351,16 @@ module qm_tb;
     end
     drain();
 
-    // even lane takes the last page, odd lane is dropped for want of one
+    // Even lane takes the last page, odd lane is dropped for want of one.
+    // Each queue's page-ending dequeue lowers its pages held in D1, a cycle
+    // before D2 frees the page, so at 2,048 pages, with every ring full, both
+    // queues have ring room while only the first queue's page is free.
     a_queue = queue_of(0, 0, 0);
     b_queue = queue_of(0, 1, 0);
+    if (model.pages <= 2048)
+      require(model.free_count[0] == 0 && model.held[a_queue] == 32 && model.held[b_queue] == 32
+              && model.tail_offset[a_queue] == 15 && model.tail_offset[b_queue] == 15,
+              "slice 0 full, with queues 0 and 1 at 32 pages and their tail pages full");
     for (int i = 0; i < 16; i++) begin
       script_deq(i, a_queue);
       script_deq(i + 1, b_queue);
@@ -1287,12 +1370,16 @@ module qm_tb;
     script_enq(16, 1, b_queue);
     script_enq(17, 1, b_queue);
     count_then = model.count_drop_page_odd;
+    last_then = model.count_last_page_even;
     script_run();
     drain();
     if (model.pages <= 2048)
       require(model.count_drop_page_odd > count_then, "odd lane dropped with one page left");
     if (model.pages <= 2048)
-      require(model.count_last_page_even > 0, "even lane granted the last free page in the cycle the odd lane was dropped");
+      require(model.count_last_page_even > last_then, "even lane granted the last free page in the cycle the odd lane was dropped");
+    if (model.count_last_page_even > last_then)
+      $display("last free page of slice 0 to queue %0d in cycle %0d, queue %0d dropped for want of a page, at %0d pages",
+               model.last_page_even_queue, model.last_page_cycle, model.last_page_odd_queue, model.pages);
 
     // Pages freed in words far apart, then granted to both lanes at once,
     // lowest first
@@ -1311,10 +1398,12 @@ module qm_tb;
     script_run();
     drain();
 
-    // top everything up so that the total reaches zero
+    // Top everything up so that the total reaches zero. The classes that
+    // slices 1 to 7 dropped go to code 15, since under code 3 at a low total
+    // classes 8 and 9 of slice 4 could not fill.
     frames.delete();
-    for (int n = 1; n <= 8; n++)
-      frames.push_back(frame_of(1, n, 1, 16'hffff));
+    for (int n = 2; n <= 8; n++)
+      frames.push_back(frame_of(1, n, (n - 1) / 2, 16'hffff));
     ring_batch(frames);
     top_up(1200);
     drain();
@@ -1603,6 +1692,7 @@ module qm_tb;
       if (pass == 0) begin
         core_reset(12);
         wait_core_ready();
+        check_free_counts();
       end
     end
     require(model.count_same_cycle_empty > 0, "same-cycle enqueue and empty dequeue");
@@ -2010,6 +2100,7 @@ module qm_tb;
     if (total_free() != 8 * model.pages || model.count_admitted > 0) begin
       core_reset(12);
       wait_core_ready();
+      check_free_counts();
     end
     for (int r = 0; r < 4; r++) begin
       frames.delete();
