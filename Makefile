@@ -81,7 +81,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final clock-report route-report report views image-routed check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-slice-eco-function ci-top-eco-function ci-slice-p2048-function ci-top-p2048-function ci-flow signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks own-checks-eco own-checks-eco-main own-drc-checks-eco clean
+.PHONY: synth floorplan place cts route final clock-report route-report report views image-routed check-setup check-floorplan check-floorplan-bad image ci ci-slice-function ci-top-function ci-slice-eco-function ci-top-eco-function ci-slice-p2048-function ci-top-p2048-function ci-p2048-early ci-flow signoff signoff-slice signoff-top signoff-slice-eco signoff-top-eco own-checks own-checks-eco own-checks-eco-main own-drc-checks-eco clean
 
 synth:
 	$(call stage,1_synth,$(RTL_FILES) $(SCRIPTS)/synth.tcl,$(BUILD_DIR)/1_synth.v,yosys -c $(SCRIPTS)/synth.tcl,synthesis)
@@ -154,11 +154,11 @@ check-setup: place
 
 # Continuous integration, in lanes side by side: the sources, bench and
 # mutants of each level, for release 1.0, the reserved-minimum revision and
-# the 2,048-page derivative, and the slice through placement with its checks
-# and the early sign-off runs of both levels.
+# the 2,048-page derivative, the slice through placement with its checks,
+# and the early sign-off runs of every level.
 ci:
-	$(MAKE) -j 7 ci-slice-function ci-top-function ci-flow ci-slice-eco-function ci-top-eco-function \
-	  ci-slice-p2048-function ci-top-p2048-function
+	$(MAKE) -j 8 ci-slice-function ci-top-function ci-flow ci-slice-eco-function ci-top-eco-function \
+	  ci-slice-p2048-function ci-top-p2048-function ci-p2048-early
 
 ci-slice-function:
 	signoff run signoff/qm_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/qm_slice
@@ -179,6 +179,13 @@ ci-slice-p2048-function:
 
 ci-top-p2048-function:
 	signoff run signoff/qm_top_p2048.toml --only lock,design,bench,mutants,coverage -j 4 --out build/ci/qm_top_p2048
+
+# CI does not place the derivative, so its early runs read the netlists.
+ci-p2048-early:
+	$(MAKE) synth LEVEL=qm_slice_p2048
+	signoff run signoff/qm_slice_p2048.toml --early build/qm_slice_p2048/1_synth.v -j 4 --out build/ci/qm_slice_p2048.early
+	$(MAKE) synth LEVEL=qm_top_p2048
+	signoff run signoff/qm_top_p2048.toml --early build/qm_top_p2048/1_synth.v -j 4 --out build/ci/qm_top_p2048.early
 
 ci-flow:
 	$(MAKE) place check-setup check-floorplan check-floorplan-bad LEVEL=qm_slice
