@@ -132,3 +132,38 @@ E9   minor      The +135 ps margin ignores the reading's       Margin quoted as 
                 7.3 ps optimism, and the free room is from     room are taken again as recorded runs.         sign-off at SS (+5.3 ps, run
                 run 04.                                                                                       29)
 ==== ========== ============================================== ============================================== ==============================
+
+The 2,048-page derivative
+-------------------------
+
+The derivative's plan was read in the same way before its first synthesis.
+
+==== ========== ============================================== ============================================== ==============================
+id   severity   failing case                                   fix                                            covered by
+==== ========== ============================================== ============================================== ==============================
+D1   serious    A hardened slice takes no parameter override,  ``PAGES`` defaults from the define             bench start-up and resets in
+                so with only the top at 2,048 each slice still ``QM_PAGES`` (1,536 when undefined) in         every run: each slice's free
+                grants pages 0 to 1,535 while the top adds     ``qm_slice`` and ``qm_top``; the derivative's  count against the top's pages
+                bases of ``slice * 32768`` and resets the      design files, bench and synthesis set it. The  register (a top at 2,048 over
+                total to 16,384, so addresses, totals and      bench checks each slice's free count after     1,536-page slices fails at
+                ``full`` disagree with the model.              reset against the pages register.              cycle 408); CI lanes of both
+                                                                                                              derivative levels; 1.0's
+                                                                                                              netlists unchanged (run 31)
+D2   serious    1.0's die-area goals and flow settings (core,  The derivative has its own limits, settings,   ``signoff run`` on
+                slice pitch, bump pattern) are keyed by level  build folders and die-area goals, and a top    ``qm_slice_p2048`` and
+                and cannot hold a slice about 15% larger.      that reads its own slice's views; 1.0's files  ``qm_top_p2048`` (not yet
+                                                               are not touched.                               run); ``make signoff`` of 1.0
+                                                                                                              (run 30)
+D3   serious    A loop fallback with group flags reduced from  Summaries only from registers that hold the    placed timing of the loop at
+                the next bitmap value adds about 8 gate        current state; SLVT on the loop where needed,  SS at 2,048: +59.2 ps, and
+                levels, the structure that missed by 460 ps    judged on a placed run at 2,048.               +7.6 ps on the grant to
+                in run 01, and the allocator's span grows by                                                  address path (run 31)
+                15 to 20%, not 7%.
+D4   moderate   The specification said that at exactly 2,048   The specification describes the window at      bench ``full`` at 2,048
+                pages the no-free-page drop and the even       2,048, and ``full`` runs at 2,048.             (cycle 20981: the even lane
+                lane's claim on the last page cannot happen.                                                  takes the last page, the odd
+                They can: ``P`` falls in D1 and the bitmap                                                    lane is dropped), compared
+                bit is set in D2, so two page-ending dequeues                                                 with the model
+                in consecutive cycles on a full slice leave
+                one free page for two enqueues that need one.
+==== ========== ============================================== ============================================== ==============================

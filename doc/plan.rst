@@ -795,3 +795,61 @@ run                     stimulus                                  expected outco
                         first ``clk`` edge after the ``cfg_clk``
                         edge that follows the take
 ======================= ========================================= ==============================================
+
+Derivative: 2,048 pages per slice
+---------------------------------
+
+Release 1.0 sets ``PAGES`` to 1,536, so the eight slices address 48 MB of the
+64 MB buffer. The derivative sets it to 2,048, the planned figure, so the
+slices cover all 16,384 pages. Throughput, latency, ports, modes, clocks and
+the pipeline are those of 1.0, and the derivative is signed off to the same
+targets on an outline of its own. The reserved-minimum ECO is not applied to
+it.
+
+A hardened slice is instantiated without a parameter override, so ``PAGES``
+takes its default from the define ``QM_PAGES`` in ``qm_slice`` and
+``qm_top``, 1,536 when it is undefined. The derivative's design files
+(``designs/qm_slice_p2048.json`` and ``design_p2048.json``), its bench runs
+and its synthesis define it as 2,048. Its levels are ``qm_slice_p2048`` and
+``qm_top_p2048``, built in folders of their own. Their settings
+(``flow/qm_slice_p2048/config.tcl`` and ``flow/qm_top_p2048/config.tcl``)
+start from 1.0's and change only what the page count moves: the outline, the
+slice pitch, the bump pattern and the folder from which the top reads its
+slice. The cell address is ``(slice * 2048 + page) * 16 + cell``, which uses
+18 of the 19 bits, and the slice base is ``slice * 32768``. The widths were
+already sized for 2,048: page 12 bits, free count 12, total 15.
+
+The outline comes from the synthesis and placement of run 31.
+
+================================ =========================================================
+item                             derivation
+================================ =========================================================
+slice cells                      40,378 cells at ``PAGES`` = 2,048: allocator 26,273,
+                                 occupancy 10,009, the rest 4,094 as at 1,536
+slice area at 54%                5,155 um2 of cells with scan flops and clock gates and
+                                 1,532 um2 of banks make 6,687 um2, so the core needs
+                                 12,384 um2
+slice outline                    both sides 6.6% over 1.0's: 830 rows (224.10 um) tall,
+                                 so 55.26 um wide, rounded to 55.296 um on the 0.432 um
+                                 grid (54.0%); the die is 56.376 x 225.18 um
+slice row                        a 65.664 um pitch keeps 1.0's 9.29 um channels and each
+                                 origin on the grid
+top outline                      1.0's west, south and north strips around the row give a
+                                 core of 539.352 x 265.14 um and a die of
+                                 540.432 x 266.22 um (2.03 to 1)
+bumps                            eleven columns and five rows of each rail at 1.0's 50 um
+                                 pitch, 12 um further west and 6.25 um further north than
+                                 1.0's pattern, which centres it on the die
+================================ =========================================================
+
+At 2,048 the allocator's prefix covers 64 word flags at the same depth as
+48, and each word still takes its summary from its own bit register. Run 31
+placed the slice at +7.6 ps, on the path from the bitmap through the search
+and the page select to the odd lane's address register, with +59.2 ps on the
+loop from the bitmap back into it and 0.1% SLVT, without any change of RTL,
+so no grant moves. A summary reduced from the next bitmap value is ready
+only at the end of the loop and is never used. Where routed timing misses,
+SLVT on the loop comes first, as in 1.0.
+
+At exactly 2,048 pages the one-free-page window described under Terms can
+occur, and bench ``full`` reaches it at both page counts.
