@@ -213,19 +213,25 @@ SIGNOFF_PARTS := build/signoff_parts
 SIGNOFF_RESULTS := slice top slice-eco top-eco own own-eco own-drc own-drc-eco
 SIDE := nice -n 5
 
-signoff:
-	@rm -rf $(SIGNOFF_PARTS) && mkdir -p $(SIGNOFF_PARTS)
-	@date -u +"start %F %T" > $(SIGNOFF_PARTS)/times
-	-$(MAKE) -k -j 8 --no-print-directory signoff-parts
-	@date -u +"end %F %T" >> $(SIGNOFF_PARTS)/times
+# $(call run_parts,folder,target,results) runs the parts under a target and
+# lists their results
+define run_parts
+	@rm -rf $(1) && mkdir -p $(1)
+	@date -u +"start %F %T" > $(1)/times
+	-$(MAKE) -k -j 8 --no-print-directory $(2) SIGNOFF_PARTS=$(1)
+	@date -u +"end %F %T" >> $(1)/times
 	@status=0; \
-	for part in $(SIGNOFF_RESULTS); do \
-	  result=$$(cat $(SIGNOFF_PARTS)/$$part 2>/dev/null || echo "not run"); \
+	for part in $(3); do \
+	  result=$$(cat $(1)/$$part 2>/dev/null || echo "not run"); \
 	  printf '%-12s %s\n' "$$part" "$$result"; \
 	  [ "$$result" = "exit 0" ] || status=1; \
 	done; \
-	cat $(SIGNOFF_PARTS)/times; \
+	cat $(1)/times; \
 	exit $$status
+endef
+
+signoff:
+	$(call run_parts,$(SIGNOFF_PARTS),signoff-parts,$(SIGNOFF_RESULTS))
 
 # $(call part,name,command) runs a command and keeps its exit status
 part = { $(2); echo "exit $$?" > $(SIGNOFF_PARTS)/$(1); date -u +"$(1) %F %T" >> $(SIGNOFF_PARTS)/times; }
@@ -289,6 +295,28 @@ signoff-slice-eco:
 
 signoff-top-eco:
 	signoff run signoff/qm_top_eco.toml -j 6
+
+# The 2,048-page derivative, in the same way: the slice's sign-off beside
+# the top's build, the top's once the slice's report exists
+.PHONY: signoff-p2048 signoff-p2048-parts signoff-build-slice-p2048 signoff-build-top-p2048
+.PHONY: signoff-run-slice-p2048 signoff-run-top-p2048 handoff-p2048
+
+signoff-p2048:
+	$(call run_parts,build/signoff_parts_p2048,signoff-p2048-parts,slice-p2048 top-p2048)
+
+signoff-p2048-parts: signoff-run-slice-p2048 signoff-run-top-p2048
+
+signoff-build-slice-p2048:
+	$(MAKE) views LEVEL=qm_slice_p2048
+
+signoff-build-top-p2048: signoff-build-slice-p2048
+	$(MAKE) views LEVEL=qm_top_p2048
+
+signoff-run-slice-p2048: signoff-build-slice-p2048
+	@$(call part,slice-p2048,$(SIDE) signoff run signoff/qm_slice_p2048.toml -j 6)
+
+signoff-run-top-p2048: signoff-build-top-p2048 signoff-run-slice-p2048
+	@$(call part,top-p2048,signoff run signoff/qm_top_p2048.toml -j 6)
 
 own-checks: own-sim-checks own-sim-checks-bad own-sta-checks own-sta-checks-bad own-drc-checks
 

@@ -56,7 +56,7 @@ eco-top-final:
 # handed off as its last build left it, and a view that is missing fails.
 # The ECO top shares the base top's netlist and SPEF, since its layout is
 # the base one and the SPEF holds only the top's own wires.
-# $(call handoff_files,slice folder,top GDS) gives source:name pairs
+# $(call handoff_files,slice folder,top GDS,top folder) gives source:name pairs
 handoff_files = \
   $(1)/6_final.gds:qm_slice.gds \
   $(2):qm_top.gds \
@@ -66,21 +66,21 @@ handoff_files = \
   $(1)/views/qm_slice_fast.lib:qm_slice_fast.lib \
   $(1)/views/qm_slice.v:qm_slice.v \
   $(1)/views/qm_slice.spef:qm_slice.spef \
-  build/qm_top/views/qm_top.v:qm_top.v \
-  build/qm_top/views/qm_top.spef:qm_top.spef \
+  $(3)/views/qm_top.v:qm_top.v \
+  $(3)/views/qm_top.spef:qm_top.spef \
   $(foreach level,qm_slice qm_top,$(foreach mode,func shift,constraints/$(level).$(mode).sdc:$(level).$(mode).sdc))
 
 # A Liberty view without its stamp comes from a views stage that failed or
 # is still running, so the stamp is required too. A hand-off that fails
 # leaves the previous one in place.
-# $(call handoff,revision,slice folder,top GDS)
+# $(call handoff,revision,slice folder,top GDS,top folder)
 define handoff
 	@rm -rf $(HANDOFF)/$(1).partial
 	@mkdir -p $(HANDOFF)/$(1).partial
 	@for corner in slow typical fast; do \
 	  test -f $(2)/views/qm_slice_$$corner.lib.sha1 || { echo "handoff $(1): $(2)/views/qm_slice_$$corner.lib has no stamp"; exit 1; }; \
 	done
-	@for pair in $(call handoff_files,$(2),$(3)); do \
+	@for pair in $(call handoff_files,$(2),$(3),$(4)); do \
 	  source=$${pair%%:*}; \
 	  test -s $$source || { echo "handoff $(1): $$source missing"; exit 1; }; \
 	  cp $$source $(HANDOFF)/$(1).partial/$${pair#*:} || exit 1; \
@@ -98,5 +98,9 @@ define handoff
 endef
 
 handoff: eco-views eco-top
-	$(call handoff,base,build/qm_slice,build/qm_top/6_final.gds)
-	$(call handoff,eco,$(ECO_SLICE),$(ECO_TOP)/6_final.gds)
+	$(call handoff,base,build/qm_slice,build/qm_top/6_final.gds,build/qm_top)
+	$(call handoff,eco,$(ECO_SLICE),$(ECO_TOP)/6_final.gds,build/qm_top)
+
+# The 2,048-page derivative's views, as its last build left them
+handoff-p2048:
+	$(call handoff,p2048,build/qm_slice_p2048,build/qm_top_p2048/6_final.gds,build/qm_top_p2048)
