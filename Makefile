@@ -196,9 +196,9 @@ ci-flow:
 # Hand-off views of the routed block: netlist, SPEF, SDC, abstract and a
 # timing view for each corner, one corner a session
 views: final
-	$(call stage,7_views_slow,$(BUILD_DIR)/6_final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_slow.lib,CORNER=SS $(OPENROAD) $(SCRIPTS)/views.tcl,grid)
-	$(call stage,7_views_typical,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_typical.lib,CORNER=TT $(OPENROAD) $(SCRIPTS)/views.tcl,grid)
-	$(call stage,7_views_fast,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_fast.lib,CORNER=FF $(OPENROAD) $(SCRIPTS)/views.tcl,grid)
+	$(call stage,7_views_slow,$(BUILD_DIR)/6_final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_slow.lib,CORNER=SS $(OPENROAD) $(SCRIPTS)/views.tcl,grid views)
+	$(call stage,7_views_typical,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_typical.lib,CORNER=TT $(OPENROAD) $(SCRIPTS)/views.tcl,grid views)
+	$(call stage,7_views_fast,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_fast.lib,CORNER=FF $(OPENROAD) $(SCRIPTS)/views.tcl,grid views)
 
 # Every level rebuilt to GDS and its views, the sign-off command on each,
 # and the project's own checks, outside CI. A part starts as soon as what it

@@ -32,6 +32,38 @@ Both clocks run at 10 ns in scan shift. The block's budgets assume that the
 chip's registers on the other side of each link see their clock at the same
 mean insertion delay.
 
+Release 1.0 reaches a mean of 584.8 ps rather than 595 ps. Flat timing at SS
+reads the clk registers of run 30 as follows.
+
+===================== ========== ========== ==================================
+registers             count      mean       notes
+===================== ========== ========== ==================================
+top's own             2,236      595.1 ps
+slices'               28,520     583.9 ps   583.0 to 585.1 ps by slice
+all                   30,756     584.8 ps   as in run 29
+===================== ========== ========== ==================================
+
+The top's clock tree brings ``clk`` to the slice clock pins at 329.1 ps on
+average and counts 265.6 ps inside each slice, which is the slice's own
+clock report. That report times the slice with the BUFx2 driving cell that
+the slice's SDC puts on every input, ``clk`` included. In the block the
+top's leaf buffer drives the pin instead, and the slices' registers follow
+the pin by 254.8 ps.
+
+=================================== ==========
+slice clk port driven by            mean
+=================================== ==========
+BUFx2, as the slice's SDC           265.6 ps
+nothing (ideal edge)                252.2 ps
+BUFx12f, without input slew         255.7 ps
+the top's leaf buffer, flat         254.8 ps
+=================================== ==========
+
+The first three rows time the routed slice alone on its SPEF, and the last
+is flat timing. ``scripts/slice_clock_latency.tcl`` gives every figure in
+both tables (run 30), in a session of the slice alone, of the top with the
+slice views, or of the whole block flat.
+
 Port timing
 -----------
 
@@ -163,3 +195,51 @@ and ``views.tcl`` reads the slice's views only from ``build/qm_slice``.
 ``make handoff`` does not run the base stages. It takes the base as its last
 build left it and fails if any view is missing, or if a slice Liberty file
 has no stamp from a finished views stage.
+
+Slice timing views and hold
+---------------------------
+
+Each slice Liberty file has one arc from the clock pin to each output.
+``write_timing_model`` writes it from the latest arrival at the output,
+without the derate, and has no early or hold form of these arcs. Its only
+options name the scene, the library and the cell. The hold checks that it
+writes on the inputs keep the largest margin, which is pessimistic.
+The arcs also hold the SDC's budget load on each output (32 fF on the
+enqueue, free count and scan outputs, 12 fF on the ring outputs and 3 fF on
+the rest), and the level above adds its own load to that. Once sta has
+timed a net read from SPEF with a port load, it keeps that load after the
+load is removed, so the model's session still times the outputs with the
+loads that it sets aside.
+
+A top timed with the fast view therefore reads hold on paths from a slice
+output later than the slice itself does. ``scripts/view_hold_gap.tcl``
+takes each output's earliest arrival through the view and through the
+routed slice on its SPEF, with the slice's view constraints and budget
+loads on both. The table gives the five largest differences on run 30 at FF.
+
+=================== ======= ========== ========== ==========
+output              load    view       slice      difference
+=================== ======= ========== ========== ==========
+``free_count[3]``   32 fF   315.5 ps   269.7 ps   45.8 ps
+``free_count[8]``   32 fF   305.7 ps   259.9 ps   45.8 ps
+``free_count[4]``   32 fF   309.9 ps   264.1 ps   45.7 ps
+``free_count[6]``   32 fF   302.4 ps   257.8 ps   44.6 ps
+``free_count[10]``  32 fF   304.4 ps   259.9 ps   44.5 ps
+=================== ======= ========== ========== ==========
+
+The enqueue outputs differ by 39.7 to 41.4 ps, the scan outputs by 36.6 to
+44.0 ps, the ring outputs by 16.7 to 17.3 ps and the dequeue outputs by
+10.6 to 11.5 ps. A view written from the same slice without the loads
+leaves 2.5 to 11.4 ps, so the budget load is most of each difference. The
+largest differences are 61.2 ps at TT and 87.6 ps at SS, since the load
+costs more delay at the slower corners. The same arcs read setup up to
+87.9 ps later than the slice at SS.
+
+The top's routed hold stage gives paths that start in a slice 45 ps of
+margin. That is ``route_hold_block_margin``, 40 ps in
+``flow/qm_top/config.tcl``, above the stage's own 5 ps, and it was taken
+from two enqueue outputs in run 22 (41.3 and 42.3 ps). It is up to 0.8 ps
+short on three free count outputs. Timing with the slice views therefore
+does not sign off hold of the integrated block. The hold sign-off is flat
+timing (``make flat-timing``, ``scripts/flat_timing.tcl``), which reads
+every slice from its netlist and SPEF. Run 29 passed it at SS and FF.

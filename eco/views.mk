@@ -31,9 +31,9 @@ eco-views:
 	$(MAKE) --no-print-directory eco-slice-views LEVEL=qm_slice BUILD_DIR=$(ECO_SLICE)
 
 eco-slice-views:
-	$(call stage,7_views_slow,$(BUILD_DIR)/6_final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_slow.lib,CORNER=SS $(OPENROAD) $(SCRIPTS)/views.tcl,grid)
-	$(call stage,7_views_typical,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_typical.lib,CORNER=TT $(OPENROAD) $(SCRIPTS)/views.tcl,grid)
-	$(call stage,7_views_fast,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_fast.lib,CORNER=FF $(OPENROAD) $(SCRIPTS)/views.tcl,grid)
+	$(call stage,7_views_slow,$(BUILD_DIR)/6_final.odb $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_slow.lib,CORNER=SS $(OPENROAD) $(SCRIPTS)/views.tcl,grid views)
+	$(call stage,7_views_typical,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_typical.lib,CORNER=TT $(OPENROAD) $(SCRIPTS)/views.tcl,grid views)
+	$(call stage,7_views_fast,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/$(LEVEL).spef $(SCRIPTS)/views.tcl $(SCRIPTS)/extract.tcl $(OPEN_INPUTS),$(BUILD_DIR)/views/$(LEVEL)_fast.lib,CORNER=FF $(OPENROAD) $(SCRIPTS)/views.tcl,grid views)
 
 # ECO top: the base top's layout read over the ECO slice's abstract, and
 # streamed with the ECO slice's GDS

@@ -151,7 +151,8 @@ set route_threads 14
 set route_hold_margin 5
 # More margin for hold paths that start in a slice, in ps. A slice's timing
 # view has one arc from its clock pin to each output, taken from the latest
-# path, so flat timing reads these paths earlier than this session does.
+# path with the output's budget load inside, so flat timing reads these
+# paths earlier than this session does.
 # Run 22 at FF: +25.3 ps here and -16.9 ps flat from slice 3's enq_rsp_drop[1]
 # into slot_transport[7], and 41.3 and 42.3 ps of difference on slice 4's
 # two worst outputs. The margin covers 42.3 ps less the 5 ps above, rounded up.

@@ -15,11 +15,22 @@ set view_sdc $views/$::env(LEVEL).sdc
 file mkdir $views
 
 # write_timing_model would count the SDC's input driver into every arc, so
-# the views are written from a copy of the SDC without set_driving_cell.
-set source [open constraints/$::env(LEVEL).func.sdc]
+# the views are written from a copy of the SDC without set_driving_cell, and
+# without the commands that a level adds to view_sdc_drops.
+source flow/$::env(LEVEL)/config.tcl
+if {![info exists view_sdc_drops]} {
+  set view_sdc_drops {set_driving_cell}
+}
+set source [open $func_sdc]
 set copy [open $view_sdc w]
 foreach line [split [read $source] "\n"] {
-  if {![string match set_driving_cell* $line]} {
+  set dropped 0
+  foreach command $view_sdc_drops {
+    if {[string match $command* $line]} {
+      set dropped 1
+    }
+  }
+  if {!$dropped} {
     puts $copy $line
   }
 }
