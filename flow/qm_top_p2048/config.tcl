@@ -34,3 +34,12 @@ for {set link 0} {$link < 8} {incr link} {
   set x [expr {0.432 * round(($row_x + $link * $slice_pitch) / 0.432)}]
   lappend pin_groups bottom:$x-[expr {$x + 56.3}] egr${link}_*
 }
+
+# cts
+# The slices' registers follow the slice clock pin by this much inside the
+# block. Flat timing of run 30 reads 254.8 ps for 1.0's slice, 10.8 ps under
+# the slice's own clock report, which drives the pin through the SDC's BUFx2
+# (scripts/slice_clock_latency.tcl). The trunk therefore takes the figure
+# from the pin, and the derivative's own replaces 1.0's once its slice is
+# routed.
+set slice_clock_latency 254.8
