@@ -65,6 +65,12 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              resized; slices PASS; tops fail only a stale pending row
 29  all four                 5ad2c92    GDS, sign-off PASS      +52.1     0         +4.6 FF   0        0     release 1.0 from an empty build folder;
                                                                                                              four SIGNOFF PASS, own checks pass
+30  all four                 f591aeb    GDS, sign-off PASS      +52.1     0         +4.6 FF   0        0     release 1.0.1 by make signoff from a
+                                                                                                             fresh clone; run 29's figures
+31  ``qm_slice_p2048``       dd64f80    detailed placement      +7.6      0         +11.0     --       --    42,546 cells, core 12,392 um2, 55.9%;
+                                                                                                             loop +59.2 ps
+32  ``qm_slice_p2048``       dd64f80    global route; detailed  -54.6     -1,536    +28.1     0        --    detailed route killed twice out of
+                                        route stopped                                                        memory beside run 30
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -115,7 +121,9 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``23-top-flat-hold-margins.rst``, ``24-eco-top.rst``,
 ``25-bank-pin-metal.rst``, ``26-release-candidate.rst``,
 ``27-bank-straps-in-flow.rst``, ``28-top-timing-stage.rst``,
-``29-release.rst``.
-The placed pictures are ``qm_slice_placed.png`` and ``qm_top_placed.png``,
+``29-release.rst``, ``30-release-1.0.1.rst``,
+``31-derivative-placement.rst``, ``32-derivative-slice-route.rst``.
+The placed pictures are ``qm_slice_placed.png``, ``qm_top_placed.png`` and
+``qm_slice_p2048_placed.png`` (run 31),
 the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png`` (the top of
 run 29).

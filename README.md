@@ -10,26 +10,43 @@ registers are in `doc/interface.rst`.
 
 ![qm_top routed](runs/qm_top_routed.png)
 
-**Status.** Release 1.0 is commit 5ad2c92, built by run 29 from an empty
-build folder. Every level of both revisions is signed off:
+**Status.** Release 1.0.1 is commit f591aeb. Run 30 built it with `make
+signoff` from a fresh clone and an empty build folder, and every level of
+both revisions is signed off:
 
 | configuration | verdict | checks |
 |---|---|---|
-| `qm_slice` | SIGNOFF PASS | 28 passed (run 29) |
-| `qm_slice_eco` | SIGNOFF PASS | 29 passed (run 29) |
-| `qm_top` | SIGNOFF PASS | 29 passed (run 29) |
-| `qm_top_eco` | SIGNOFF PASS | 30 passed (run 29) |
+| `qm_slice` | SIGNOFF PASS | 28 passed (run 30) |
+| `qm_slice_eco` | SIGNOFF PASS | 29 passed (run 30) |
+| `qm_top` | SIGNOFF PASS | 29 passed (run 30) |
+| `qm_top_eco` | SIGNOFF PASS | 30 passed (run 30) |
 
 `signoff/pending` is empty. The project's own checks pass on the same build
-in both revisions (see below). The hand-off views of both revisions are
-written by `make handoff`, with a MANIFEST that names the commit.
+in both revisions (see below). In a fresh clone the lock check has no
+locked copy to compare and reads N/A; `signoff lock` in the working tree
+passes. The hand-off views of both revisions are written by `make handoff`,
+with a MANIFEST that names the commit.
 
-**RTL freeze.** The RTL is frozen at commit 795f956, the last commit that
-changed `rtl/`. The outline that goes with it: slice 52.92 x 211.14 um
-(11,174 um2, core 51.84 x 210.06 um), where the synthesized cells with scan
-flops and banks fill 54.2% of the core; die 512.78 x 252.18 um (129,313 um2),
-with 9.29 um channels between the slices. From here on an RTL change needs a
-reason from a report, a review or a failing test.
+Release 1.0 (commit 5ad2c92, run 29) claimed the same four verdicts, but
+those of the tops came from `signoff run` started by hand, outside make.
+`make signoff` on 1.0 fails both tops. Its Makefile exported `QM_FLOW` to
+every recipe, so the sign-off runs read the top's functional SDC with
+`scan_en` and `scan_mode` left free, as the flow's stages read it, and
+timed `scan_en` into the slices at the functional period (setup -143.8 ps
+into `u_slice6`, and the record check failed with it). Release 1.0.1 gives
+`QM_FLOW` to the flow's stages alone and runs the parts of `make signoff`
+side by side. Its layout is built by the same stages, and its sign-off
+figures equal run 29's.
+
+**RTL freeze.** The RTL is frozen at commit 795f956. The only later change
+to `rtl/`, in 0f94f7f, takes the default of `PAGES` from the define
+`QM_PAGES` (1,536 when undefined) for the 2,048-page derivative, and both
+1,536-page netlists keep their SHA-1 (run 31). The outline that goes with
+it: slice 52.92 x 211.14 um (11,174 um2, core 51.84 x 210.06 um), where the
+synthesized cells with scan flops and banks fill 54.2% of the core; die
+512.78 x 252.18 um (129,313 um2), with 9.29 um channels between the slices.
+From here on an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
@@ -37,7 +54,9 @@ Slack is at SS 0.63 V 100 C with 5% OCV, the 10% bank derate and 35 ps of
 setup uncertainty. Routed figures are `signoff`'s, on extracted parasitics.
 Figures through the banks rest on typical-only models and are estimates.
 Each figure names the run that made it (records in `runs/`); run 29 is the
-build of commit 5ad2c92.
+build of commit 5ad2c92. Run 30, the build of 1.0.1, gave the same figures
+wherever it measured them: sign-off's, flat timing, the targets check and
+the scan shift simulation.
 
 | target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
@@ -80,7 +99,8 @@ that a head cache whose entry 0 never hits is found to differ (cycle 4) and
 that a head bank writing to the wrong address fails the dequeue lemma.
 
 The project's own checks (`make own-checks`, outside CI; `make
-own-checks-eco` for the ECO revision) pass on run 29 in both revisions. The
+own-checks-eco` for the ECO revision) pass on runs 29 and 30 in both
+revisions, with the same figures. The
 scan shift simulation passes all 60 top chains and all 7 slice chains, the
 four-state check passes, and the targets pass (utilization, channels, SLVT
 share, clock spread and mean insertion delay, pin sides and layers). Flat
@@ -92,10 +112,36 @@ tops have none. Each own check has
 a failing case that is seen to fail, `make check-eco-bad` among them. On
 runs 11 and 12, flat and slice-alone hold inside a slice differ by at most
 0.3 ps, so the slice's hold margin needs no allowance for its context.
-`make mutant-proofs-eco` runs the three mutant proofs on the ECO RTL, and
-they pass (run 26: 33 s, 1 s and 13 s, the lemmas 477 s and 3 s). Its lane
-scope leaves the new `reserved_min` input unconnected, which is listed as a
-weakness.
+`make mutant-proofs-eco` runs the three mutant proofs on the ECO RTL. Its
+lane scope reads `qm_admission`'s `reserved_min` as a free input shared by
+both sides of the miter; before commit 0e10a3b the miter tied it to zero,
+so the ECO's admission term was out of the proof. All three pass (240 s in
+all, the lane lemma 192 s, on 0e10a3b), and `make mutant-proofs-eco-bad`
+shows an admission that ignores the reserved minimum failing in cycle 3.
+No proof covers the odd lane's reserved test, register 5 in
+`qm_slice_config` or the slice's wiring of `reserved_min`; the bench's
+`reserve_*` runs test them.
+
+## 2,048-page derivative
+
+The derivative sets `PAGES` to 2,048, so that the eight slices cover the
+whole 64 MB buffer. It builds the same RTL with `QM_PAGES` defined, in the
+levels `qm_slice_p2048` and `qm_top_p2048`, and is signed off by
+`signoff/qm_slice_p2048.toml` and `signoff/qm_top_p2048.toml` to 1.0's
+targets on its own outline (the plan's section on the derivative). It is
+not signed off and its RTL is not frozen, since its first full pass is not
+yet made. The figures below come from commit DERIV_COMMIT and runs 31 and 32.
+
+| item | state |
+|---|---|
+| function | lock, design, bench, mutants and coverage pass on both levels: slice mutants 30 of 30 and 20 of 20, top 28 of 30 and 19 of 20 (the three survivors of 1.0), 100% of lines and branches; `full` reaches the one-free-page window (cycle 20981) |
+| release 1.0 | both 1,536-page netlists keep their SHA-1, and 1.0's slice views come out byte for byte the same from the changed views stage (run 31) |
+| slice cells | 40,378 synthesized, 42,546 placed (33,853 and 34,171 at 1,536, runs 04 and 31) |
+| outline | slice 56.376 x 225.18 um (core 55.296 x 224.10 um, 54.0%), pitch 65.664 um with 9.29 um channels, die 540.432 x 266.22 um (2.03 to 1), eleven by five bumps a rail |
+| slice placement | +7.6 ps setup and +11.0 ps hold at SS, +59.2 ps on the allocation loop, 0.1% SLVT, no RTL change (run 31) |
+| slice route | global route without overflow at -54.6 ps (1.0: -51.9 ps); DERIV_ROUTE (run 32) |
+| top | synthesized only; its settings, trunk target (the slice's insertion from its pin) and bump pattern are written, and early sign-off passes on its netlist |
+| sign-off | not yet run on either level; the die-area goals in the configurations come from this outline |
 
 ## Tools
 
@@ -108,13 +154,15 @@ KLayout, the ORFS ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and, for
 
     make ci
 
-This is what `.ci/run` calls. It runs, in five lanes side by side: `signoff
-run --only lock,design,bench,mutants,coverage` on both levels, and on both
-levels of the reserved-minimum revision after `make eco-rtl`; the slice from
-RTL through placement with the placed-design check (`make check-setup`), the
-floorplan and scan check (`make check-floorplan`) and its failing case; and
-`signoff run --early` on the placed slice and on the top's netlist. From a
-clean clone with an empty HOME it passed in 14 minutes on commit a5c90f1.
+This is what `.ci/run` calls. It runs, in eight lanes side by side: `signoff
+run --only lock,design,bench,mutants,coverage` on both levels of release
+1.0, of the reserved-minimum revision (after `make eco-rtl`) and of the
+2,048-page derivative; the slice from RTL through placement with the
+placed-design check (`make check-setup`), the floorplan and scan check
+(`make check-floorplan`) and its failing case; and `signoff run --early` on
+the placed slice, on the top's netlist and on both derivative levels'
+netlists. From a clean clone with an empty HOME it passed in 17
+minutes on commit b69dc3e, beside a layout build.
 
 ## Building
 
@@ -123,7 +171,9 @@ clean clone with an empty HOME it passed in 14 minutes on commit a5c90f1.
 | `make final LEVEL=qm_slice` | `build/qm_slice/6_final.{odb,def,v,gds}`, each stage's database beside it |
 | `make views LEVEL=qm_slice` | hand-off views in `build/qm_slice/views`: netlist, SPEF, SDC, abstract LEF and Liberty at SS, TT and FF |
 | `make final LEVEL=qm_top` | the top to GDS, on the slice's views and GDS |
-| `make signoff` | both levels and the ECO revision rebuilt to GDS and views, `signoff run` on all four configurations, and the project's own checks on both revisions (hours) |
+| `make signoff` | both levels and the ECO revision rebuilt to GDS and views, `signoff run` on all four configurations, and the project's own checks on both revisions; each part starts once its inputs exist, and `build/signoff_parts` keeps each part's exit status and end time (4 h 22 min on 15 cores in run 30, against 6 h 01 min with every part in turn) |
+| `make signoff-p2048` | the 2,048-page derivative's two levels to GDS and views and `signoff run` on both, the slice's beside the top's build |
+| `make handoff-p2048` | the derivative's hand-off views in `build/handoff/p2048`, with a MANIFEST |
 | `make report LEVEL=...` | placed timing, cells, Vt split and utilization |
 | `make clock-report`, `make route-report` | clock latency and slack after the tree and after routing, SS and FF in sessions of their own |
 | `make model` | the Murphi models of the slice (outside CI) |
