@@ -1,5 +1,5 @@
-Derivative slice: clock tree, global route, detailed route stopped
-===================================================================
+Derivative slice: clock tree and route
+======================================
 
 ``make views LEVEL=qm_slice_p2048`` on commit dd64f80 continued run 31's
 placement, at nice 10 beside the build of release 1.0.1 (run 30). Timing is
@@ -53,7 +53,30 @@ its second optimization pass, at 14.2 GB::
   Killed
 
 Both times the two top-level sign-off runs of run 30 (9 and 11 GB) and a
-flat timing session (7 to 11 GB) ran beside it. The second attempt ran with
-``oom_score_adj`` at 1000, so that the kernel took the route and not a
-release run. The route is started again once the release runs have ended;
-nothing in the flow changes for it.
+flat timing session (7 to 11 GB) ran beside it. The second and third
+attempts ran with ``oom_score_adj`` at 1000, so that the kernel would take
+the route and not a release run. The third, started once the tops' DRC had
+begun and their memory had fallen, finished in 48 min 40 s on eight threads
+with no violation, at a peak of 18.4 GB::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 04:25:52, elapsed time = 00:48:40, memory = 16117.83 (MB), peak = 18383.37 (MB)
+
+Routed repair
+-------------
+
+The routed repair stage (``5_3_eco``) times the extracted database at SS and
+FF and swaps the cells of failing paths to faster thresholds in place. It
+took the derivative from -76.5 ps to +6.2 ps in two rounds, where 1.0's
+slice of run 30 went from -55.3 ps to +5.8 ps::
+
+  worst slack max -76.46
+  round 1: 421 cells swapped
+  worst slack max -18.81
+  round 2: 33 cells swapped
+  worst slack max 6.23
+  round 3: 0 cells swapped
+
+The 454 swapped cells are about 1% of the slice (126 in 1.0), against the
+25% that the SLVT limit allows. Hold read -4.9 ps before the routed hold
+stage, which follows.

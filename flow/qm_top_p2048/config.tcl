@@ -35,6 +35,13 @@ for {set link 0} {$link < 8} {incr link} {
   lappend pin_groups bottom:$x-[expr {$x + 56.3}] egr${link}_*
 }
 
+# placement
+# The long-wire repair cuts slice 7's enqueue notice outputs, which run from
+# its north pins over the slice to the south strip, and left seven repeaters
+# more than 27 um (the legalizer's default reach) inside the slice. The
+# legalizer may move them as far as the channel beside it, in um.
+set detail_place_max_displacement {100 100}
+
 # cts
 # The slices' registers follow the slice clock pin by this much inside the
 # block. Flat timing of run 30 reads 254.8 ps for 1.0's slice, 10.8 ps under
