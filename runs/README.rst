@@ -69,8 +69,10 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              fresh clone; run 29's figures
 31  ``qm_slice_p2048``       dd64f80    detailed placement      +7.6      0         +11.0     --       --    42,546 cells, core 12,392 um2, 55.9%;
                                                                                                              loop +59.2 ps
-32  ``qm_slice_p2048``       dd64f80    global route; detailed  -54.6     -1,536    +28.1     0        --    detailed route killed twice out of
-                                        route stopped                                                        memory beside run 30
+32  ``qm_slice_p2048``       b69dc3e    routed repair           +6.2      0         -4.9      0        0     third detailed route clean; 454 cells
+                                                                                                             swapped from -76.5 ps
+33  ``qm_top_p2048``         026ba61    detailed placement      -5.0      -71.9     +26.4     --       --    18,544 cells on early slice views,
+                                                                                                             die 143,874 um2
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -122,8 +124,10 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``25-bank-pin-metal.rst``, ``26-release-candidate.rst``,
 ``27-bank-straps-in-flow.rst``, ``28-top-timing-stage.rst``,
 ``29-release.rst``, ``30-release-1.0.1.rst``,
-``31-derivative-placement.rst``, ``32-derivative-slice-route.rst``.
+``31-derivative-placement.rst``, ``32-derivative-slice-route.rst``,
+``33-derivative-top-placement.rst``.
 The placed pictures are ``qm_slice_placed.png``, ``qm_top_placed.png`` and
-``qm_slice_p2048_placed.png`` (run 31),
+``qm_slice_p2048_placed.png`` (run 31) and ``qm_top_p2048_placed.png`` (run
+33),
 the routed ones ``qm_slice_routed.png`` and ``qm_top_routed.png`` (the top of
 run 29).

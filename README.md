@@ -130,7 +130,7 @@ levels `qm_slice_p2048` and `qm_top_p2048`, and is signed off by
 `signoff/qm_slice_p2048.toml` and `signoff/qm_top_p2048.toml` to 1.0's
 targets on its own outline (the plan's section on the derivative). It is
 not signed off and its RTL is not frozen, since its first full pass is not
-yet made. The figures below come from commit DERIV_COMMIT and runs 31 and 32.
+yet made. The figures below come from commit 026ba61 and runs 31 to 33.
 
 | item | state |
 |---|---|
@@ -139,8 +139,8 @@ yet made. The figures below come from commit DERIV_COMMIT and runs 31 and 32.
 | slice cells | 40,378 synthesized, 42,546 placed (33,853 and 34,171 at 1,536, runs 04 and 31) |
 | outline | slice 56.376 x 225.18 um (core 55.296 x 224.10 um, 54.0%), pitch 65.664 um with 9.29 um channels, die 540.432 x 266.22 um (2.03 to 1), eleven by five bumps a rail |
 | slice placement | +7.6 ps setup and +11.0 ps hold at SS, +59.2 ps on the allocation loop, 0.1% SLVT, no RTL change (run 31) |
-| slice route | global route without overflow at -54.6 ps (1.0: -51.9 ps); DERIV_ROUTE (run 32) |
-| top | synthesized only; its settings, trunk target (the slice's insertion from its pin) and bump pattern are written, and early sign-off passes on its netlist |
+| slice route | global route without overflow at -54.6 ps (1.0: -51.9 ps); detailed route clean after two attempts killed out of memory beside run 30; the routed repair took it from -76.5 to +6.2 ps with 454 threshold swaps (1.0: 126); routed hold stage, final stage and views not yet finished (run 32) |
+| top | placed at -5.0 ps setup and +26.4 ps hold at SS on early slice views, after the legalizer was allowed to move seven long-wire repeaters off slice 7 (run 33); trunk target set to the slice's insertion from its pin; its sign-off configuration still holds 1.0's bump feed points, which `grid_drop.tcl` writes anew from the placed top; early sign-off passes on its netlist |
 | sign-off | not yet run on either level; the die-area goals in the configurations come from this outline |
 
 ## Tools
@@ -172,6 +172,7 @@ minutes on commit b69dc3e, beside a layout build.
 | `make views LEVEL=qm_slice` | hand-off views in `build/qm_slice/views`: netlist, SPEF, SDC, abstract LEF and Liberty at SS, TT and FF |
 | `make final LEVEL=qm_top` | the top to GDS, on the slice's views and GDS |
 | `make signoff` | both levels and the ECO revision rebuilt to GDS and views, `signoff run` on all four configurations, and the project's own checks on both revisions; each part starts once its inputs exist, and `build/signoff_parts` keeps each part's exit status and end time (4 h 22 min on 15 cores in run 30, against 6 h 01 min with every part in turn) |
+| `make views LEVEL=qm_slice_p2048`, `LEVEL=qm_top_p2048` | the 2,048-page derivative's levels in `build/qm_slice_p2048` and `build/qm_top_p2048`; the top reads its own slice's views |
 | `make signoff-p2048` | the 2,048-page derivative's two levels to GDS and views and `signoff run` on both, the slice's beside the top's build |
 | `make handoff-p2048` | the derivative's hand-off views in `build/handoff/p2048`, with a MANIFEST |
 | `make report LEVEL=...` | placed timing, cells, Vt split and utilization |
