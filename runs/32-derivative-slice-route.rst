@@ -79,4 +79,15 @@ slice of run 30 went from -55.3 ps to +5.8 ps::
 
 The 454 swapped cells are about 1% of the slice (126 in 1.0), against the
 25% that the SLVT limit allows. Hold read -4.9 ps before the routed hold
-stage, which follows.
+stage.
+
+Routed hold stage
+-----------------
+
+The hold repair added 121 buffers on 121 pins, and its detailed route of
+the changed nets then stopped with markers left::
+
+  Error: hold_eco_route.tcl, 68 detailed route left 897 violations, see build/qm_slice_p2048/reports/5_4_hold_drc.rpt
+
+The markers were not read in this run. The final stage and the views are
+not built, so the derivative top stands on early views (run 33).

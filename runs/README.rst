@@ -69,8 +69,8 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              fresh clone; run 29's figures
 31  ``qm_slice_p2048``       dd64f80    detailed placement      +7.6      0         +11.0     --       --    42,546 cells, core 12,392 um2, 55.9%;
                                                                                                              loop +59.2 ps
-32  ``qm_slice_p2048``       b69dc3e    routed repair           +6.2      0         -4.9      0        0     third detailed route clean; 454 cells
-                                                                                                             swapped from -76.5 ps
+32  ``qm_slice_p2048``       b69dc3e    routed hold stage,      +6.2      0         -4.9      0        897   third detailed route clean; 454 cells
+                                        stopped                                                              swapped; hold route left 897 markers
 33  ``qm_top_p2048``         026ba61    detailed placement      -5.0      -71.9     +26.4     --       --    18,544 cells on early slice views,
                                                                                                              die 143,874 um2
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================

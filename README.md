@@ -139,7 +139,7 @@ yet made. The figures below come from commit 026ba61 and runs 31 to 33.
 | slice cells | 40,378 synthesized, 42,546 placed (33,853 and 34,171 at 1,536, runs 04 and 31) |
 | outline | slice 56.376 x 225.18 um (core 55.296 x 224.10 um, 54.0%), pitch 65.664 um with 9.29 um channels, die 540.432 x 266.22 um (2.03 to 1), eleven by five bumps a rail |
 | slice placement | +7.6 ps setup and +11.0 ps hold at SS, +59.2 ps on the allocation loop, 0.1% SLVT, no RTL change (run 31) |
-| slice route | global route without overflow at -54.6 ps (1.0: -51.9 ps); detailed route clean after two attempts killed out of memory beside run 30; the routed repair took it from -76.5 to +6.2 ps with 454 threshold swaps (1.0: 126); routed hold stage, final stage and views not yet finished (run 32) |
+| slice route | global route without overflow at -54.6 ps (1.0: -51.9 ps); detailed route clean after two attempts killed out of memory beside run 30; the routed repair took it from -76.5 to +6.2 ps with 454 threshold swaps (1.0: 126); the routed hold stage's detailed route then left 897 violations and stopped, so the final stage and views are not built (run 32) |
 | top | placed at -5.0 ps setup and +26.4 ps hold at SS on early slice views, after the legalizer was allowed to move seven long-wire repeaters off slice 7 (run 33); trunk target set to the slice's insertion from its pin; its sign-off configuration still holds 1.0's bump feed points, which `grid_drop.tcl` writes anew from the placed top; early sign-off passes on its netlist |
 | sign-off | not yet run on either level; the die-area goals in the configurations come from this outline |
 
@@ -161,8 +161,8 @@ run --only lock,design,bench,mutants,coverage` on both levels of release
 placed-design check (`make check-setup`), the floorplan and scan check
 (`make check-floorplan`) and its failing case; and `signoff run --early` on
 the placed slice, on the top's netlist and on both derivative levels'
-netlists. From a clean clone with an empty HOME it passed in 17
-minutes on commit b69dc3e, beside a layout build.
+netlists. From a clean clone with an empty HOME it passed in 18
+minutes on commit 026ba61 (17 minutes on b69dc3e), beside a layout build.
 
 ## Building
 
