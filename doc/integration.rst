@@ -85,7 +85,9 @@ from one, so nothing passes through the block in one cycle. ``rst_n`` and
 Resets and start-up
 -------------------
 
-The two resets are independent. The ingress pipes and egress schedulers must
+At power-up, and after scan shift, the two resets are applied in the order
+that the plan's Resets section gives. Once both have acted they are
+independent. The ingress pipes and egress schedulers must
 wait for ``ready`` after ``rst_n`` and treat every request outstanding at the
 reset as lost. The ring master must wait for ``ring_in_ready`` after
 ``cfg_rst_n`` and resend any frame that came back with ``retry``. A write of
@@ -107,8 +109,10 @@ Test
 The block has 60 scan chains, all with ``scan_in`` and ``scan_out`` on the
 west edge. Chains 0 to 2 and every slice's first six chains are on ``clk``,
 chain 3 and every slice's seventh chain are on ``cfg_clk``. ``scan_en`` opens
-every clock gate. ``scan_mode`` passes the reset pins straight to the resets,
-so a tester must hold them inactive during shift.
+every clock gate. ``scan_mode`` makes the reset pins bypass their two
+synchronizer stages, so each reaches the resets through its distribution
+register alone (a scan flop), and a tester must hold them inactive during
+shift.
 
 Power
 -----

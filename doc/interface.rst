@@ -54,9 +54,10 @@ port                   dir   bits  function
 ``ingK_rsp_addr``      out   76    19-bit cell address per lane
 ====================== ===== ===== ===================================================
 
-Each lane is its own valid/ready channel. ``req_ready`` comes from a register,
-depends only on the lane's own buffer and reset, and is high while the lane's
-two-entry buffer holds at most one request. Responses have no back-pressure and
+Each lane is its own valid/ready channel, and until its request is accepted a
+lane may lower ``req_valid`` or change ``req_queue``. ``req_ready`` comes from
+a register, depends only on the lane's own buffer and reset, and is high while
+the lane's two-entry buffer holds at most one request. Responses have no back-pressure and
 come back on the requesting lane in request order. Without contention a
 response appears in cycle 8. When the lane's request has to wait ``w`` cycles
 for its slot, the response appears in cycle ``8 + w``.
@@ -87,7 +88,9 @@ port                   dir   bits  function
 ``egrJ_enq_queue``     out   10    5-bit queue index per lane
 ====================== ===== ===== ===================================================
 
-A dequeue response appears in cycle 6, in request order. A dequeue of an
+Each lane is likewise its own valid/ready channel, and until its request is
+accepted a lane may lower ``deq_valid`` or change ``deq_queue``. A dequeue
+response appears in cycle 6, in request order. A dequeue of an
 empty queue returns ``rsp_empty`` and changes nothing. ``rsp_empty`` and
 ``rsp_addr`` are zero while ``rsp_valid`` is low, and ``rsp_addr`` is zero
 when ``rsp_empty`` is high.
@@ -140,8 +143,10 @@ bits    field      meaning
 ======= ========== =================================================================
 
 The master sends frames with ``ack`` and ``retry`` clear. A frame passes the
-nodes in the order top, slice 0 to slice 7, and leaves at ``ring_out`` 10
-``cfg_clk`` cycles after it was accepted if no node took it. A node that takes
+nodes in the order top, slice 0 to slice 7; node ``n`` takes a frame
+addressed to it at the ``cfg_clk`` edge ``n`` cycles after the edge that
+accepted it. A frame leaves at ``ring_out`` 10 ``cfg_clk`` cycles after it was
+accepted if no node took it. A node that takes
 a frame removes it from the ring, carries out the access in the ``clk``
 domain, and later puts the answer (``ack`` set, ``data`` holding the read data,
 or the written data for a write, other fields unchanged) into the ring at the

@@ -110,8 +110,9 @@ admitted when all of these hold:
 
 * ``P[q]`` is below the threshold of class ``c``;
 * if it needs a page, ``P[q]`` is below 32 (the ring has room);
-* if it needs a page, a page is free for it. When both lanes need a page and
-  only one is free, the even lane gets it and the odd enqueue is dropped.
+* if it needs a page, a page is free for it. When both lanes pass the first
+  two conditions and need a page and only one is free, the even lane gets it
+  and the odd enqueue is dropped.
 
 The threshold is the free-page total ``T(u)`` scaled by the class's 4-bit code
 ``k``: ``T << (k - 8)`` for ``k >= 8`` and ``T >> (8 - k)`` for ``k < 8``, so
@@ -147,7 +148,8 @@ tail's page                                  15, the enqueue opens a new page in
                                              (``P`` goes 1 to 1)
 same case, head in mid-page                  no page moves; the cell count stays unchanged
 two enqueues, even and odd lane, both        the even lane takes the lowest free page; the odd
-needing a page                               lane the second lowest, or is dropped if none is left
+passing the first two conditions and         lane the second lowest, or is dropped if none is left
+needing a page
 dequeue frees page ``p`` in cycle ``t``      ``p`` can be granted in ``t + 1``, to either lane
 enqueues of one queue in back-to-back        the second sees the first's tail state and
 cycles                                       occupancy (write-through cache)
@@ -318,8 +320,9 @@ the top's logic and the slices' reset pins directly. All resets inside the RTL
 are synchronous. Counting rising edges of the domain's clock, with the edge
 that first samples the pin low as edge 1, registers take their reset values
 from edge 4 on. With the edge that first samples the pin high as edge 1, they
-take them for the last time at edge 3. In scan mode the pins drive the resets
-directly.
+take them for the last time at edge 3. In scan mode the pins bypass the two
+synchronizer stages, so registers take their reset values from edge 2 on and
+for the last time at edge 1.
 
 ================= ======================================================================
 reset             effect
@@ -334,7 +337,9 @@ reset             effect
 ``cfg_rst_n``     only the ring's frame stages and the ring side of each node's
 alone             handshake are reset. ``ring_in_ready`` is low, frames in the ring are
                   lost, and an access in flight may or may not have been made. The core
-                  keeps its configuration and its traffic.
+                  keeps its configuration and its traffic. A node whose access the
+                  reset met may pass the frame accepted in the first cycle after the
+                  reset with ``retry``.
 ================= ======================================================================
 
 ``req_ready`` and ``deq_ready`` are low while the core is in reset and rise at
@@ -344,6 +349,11 @@ when every node has left its reset, since all nodes leave it at the same edge.
 The free-count stage registers reset to the values that ``PAGES`` free pages
 per slice give, so ``T`` is ``8 * PAGES`` until real counts arrive.
 
+At power-up, and after scan shift, both clocks must run while both resets are
+applied, and ``rst_n`` must stay low until ``cfg_rst_n`` has been sampled low
+at four ``cfg_clk`` edges, because a ring node that has not been reset can
+start an access. ``cfg_clk`` may stop while no access is outstanding.
+
 Test and clock gating
 ---------------------
 
@@ -351,7 +361,8 @@ Every flop is a scan flop. Clock gates (``qm_clock_gate``, the kit's ICG) sit on
 the bitmap words, the occupancy registers and the caches, with ``scan_en`` on
 their test pin. Chains hold at most about 1,200 flops, never mix ``clk`` and
 ``cfg_clk``, and never end on a synchronizer's first stage. ``scan_mode`` makes
-the reset pins drive the resets directly. The modes are ``func`` and
+the reset pins bypass their two synchronizer stages; each still passes its
+distribution register, which is a scan flop. The modes are ``func`` and
 ``shift`` (``scan_en`` and ``scan_mode`` high, ``clk`` and ``cfg_clk`` at
 10 ns).
 
@@ -470,8 +481,9 @@ when all of these hold:
 
 * ``P[q]`` is below the threshold of class ``c``, or ``P[q]`` is below ``R``;
 * if it needs a page, ``P[q]`` is below 32 (the ring has room);
-* if it needs a page, a page is free for it. When both lanes need a page and
-  only one is free, the even lane gets it and the odd enqueue is dropped.
+* if it needs a page, a page is free for it. When both lanes pass the first
+  two conditions and need a page and only one is free, the even lane gets it
+  and the odd enqueue is dropped.
 
 Only the first condition differs from the base rule, and both of its
 comparisons are strict. A queue that holds fewer than ``R`` pages passes it
@@ -493,12 +505,12 @@ threshold decides.
 Passing the first condition through ``R`` gives no claim on a page. The
 allocator request of a lane is still an admitted enqueue that needs a page,
 so the even lane keeps the last free page whenever its own enqueue passes the
-first condition, by either comparison, and needs a page. When both lanes are
+first condition, by either comparison, has ring room and needs a page. When both lanes are
 below ``R`` and need a page and one page is free, the even enqueue is
 admitted with it and the odd enqueue is dropped. The odd lane gets an
 ordinary drop response (``rsp_drop`` high, ``rsp_addr`` zero, no notice) and
-no state changes. If the even enqueue fails the first condition it asks for no
-page, and the odd lane takes the lowest free page.
+no state changes. If the even enqueue fails the first or second condition it
+asks for no page, and the odd lane takes the lowest free page.
 
 When a write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -526,7 +538,8 @@ new value, and one whose E1 cycle starts at edge 3 still uses the old value.
 In simulation edge 1 is the first ``clk`` edge after the ``cfg_clk`` edge at
 which the node takes the frame. In silicon the synchronizer may resolve one
 edge later. The answer leaves the node at least seven ``cfg_clk`` cycles
-after it took the frame, because the acknowledge has to cross the
+after it took the frame (five when a core reset clears the acknowledge),
+because the acknowledge has to cross the
 synchronizer twice, so edge 4 always falls inside the window that the base
 plan gives a configuration write. The two lanes read the same copy, so the value that
 governs admission switches exactly once per write and never back.
