@@ -186,12 +186,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the top's own chains after placement; the RTL declares the ports and ties the top's outputs low, and scan_en now also selects every scan input"
 
-# Each egress link answers with its own slice's addresses, its base
-# (slice * PAGES * 16) plus a 15-bit address within the slice, so the upper
-# bits that the base fixes are constant on that link.
+# Each egress link answers with its own slice's addresses: its base,
+# link * PAGES * 16, plus an address within the slice, which the slice
+# delivers as a 16-bit field. Over a link's whole address range the base fixes
+# bits b of each lane (lane 0 bit b, lane 1 bit b + 19):
+#   links 0, 3, 4, 7: b = 15 to 18;  links 1, 6: 16 to 18;  link 2: 17, 18;
+#   link 5: 18.
+# Synthesis sees only part of that, since the slice is a hard block whose
+# address bit 15 it cannot know to be 0. The names below are the 24 bits that
+# the top's synthesized netlist ties low (1_synth.v), each of them one that
+# the base fixes; a constant output bit outside this list fails the check.
 [[allow]]
 what = "constant_output"
-names = ["egr*_rsp_addr"]
+names = [
+  "egr0_rsp_addr[16]", "egr0_rsp_addr[17]", "egr0_rsp_addr[18]",
+  "egr0_rsp_addr[35]", "egr0_rsp_addr[36]", "egr0_rsp_addr[37]",
+  "egr1_rsp_addr[17]", "egr1_rsp_addr[18]", "egr1_rsp_addr[36]", "egr1_rsp_addr[37]",
+  "egr2_rsp_addr[17]", "egr2_rsp_addr[18]", "egr2_rsp_addr[36]", "egr2_rsp_addr[37]",
+  "egr3_rsp_addr[18]", "egr3_rsp_addr[37]",
+  "egr4_rsp_addr[18]", "egr4_rsp_addr[37]",
+  "egr5_rsp_addr[18]", "egr5_rsp_addr[37]",
+  "egr6_rsp_addr[18]", "egr6_rsp_addr[37]",
+  "egr7_rsp_addr[18]", "egr7_rsp_addr[37]",
+]
 reason = "upper address bits fixed by the egress link's slice base"
 
 # Clock-domain crossings: the reset pins into their two-stage synchronizers,

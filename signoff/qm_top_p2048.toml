@@ -192,12 +192,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the top's own chains after placement; the RTL declares the ports and ties the top's outputs low, and scan_en now also selects every scan input"
 
-# Each egress link answers with its own slice's addresses, its base
-# (slice * PAGES * 16) plus a 15-bit address within the slice, so the upper
-# bits that the base fixes are constant on that link.
+# Each egress link answers with its own slice's addresses: its base,
+# link * PAGES * 16, plus an address within the slice, which the slice
+# delivers as a 16-bit field. At 2,048 pages the base fixes bits 15 to 18 of
+# each lane on every link (lane 0 bit b, lane 1 bit b + 19).
+# Synthesis sees only part of that, since the slice is a hard block whose
+# address bit 15 it cannot know to be 0. The names below are the 24 bits that
+# the derivative top's synthesized netlist ties low (1_synth.v), each of them
+# one that the base fixes; a constant output bit outside this list fails the
+# check.
 [[allow]]
 what = "constant_output"
-names = ["egr*_rsp_addr"]
+names = [
+  "egr0_rsp_addr[16]", "egr0_rsp_addr[17]", "egr0_rsp_addr[18]",
+  "egr0_rsp_addr[35]", "egr0_rsp_addr[36]", "egr0_rsp_addr[37]",
+  "egr1_rsp_addr[17]", "egr1_rsp_addr[18]", "egr1_rsp_addr[36]", "egr1_rsp_addr[37]",
+  "egr2_rsp_addr[17]", "egr2_rsp_addr[18]", "egr2_rsp_addr[36]", "egr2_rsp_addr[37]",
+  "egr3_rsp_addr[18]", "egr3_rsp_addr[37]",
+  "egr4_rsp_addr[16]", "egr4_rsp_addr[18]", "egr4_rsp_addr[35]", "egr4_rsp_addr[37]",
+  "egr5_rsp_addr[18]", "egr5_rsp_addr[37]",
+  "egr6_rsp_addr[18]", "egr6_rsp_addr[37]",
+]
 reason = "upper address bits fixed by the egress link's slice base"
 
 # Clock-domain crossings: the reset pins into their two-stage synchronizers,
