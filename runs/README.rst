@@ -73,6 +73,8 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                         stopped                                                              swapped; hold route left 897 markers
 33  ``qm_top_p2048``         026ba61    detailed placement      -5.0      -71.9     +26.4     --       --    18,544 cells on early slice views,
                                                                                                              die 143,874 um2
+34  all four                 5e4502c    slices sign-off PASS;   +5.4      0         +4.5 FF   0        0     narrowed constant-output allowance;
+                                        top not finished                                                     top still routing at session end
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -108,7 +110,8 @@ base top's figures; the other three configurations are in its record. Run
 machine before it was read. Run 28's row gives the base top's sign-off
 figures; its DRC column counts M4.W.3 markers (none). Run 29's row does
 the same; the slices' worst setup slack is +5.4 ps (base) and +5.3 ps
-(ECO).
+(ECO). Run 34's row gives the base slice's sign-off figures; the session
+ended while its top was in the routed timing stage.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
@@ -125,7 +128,7 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``27-bank-straps-in-flow.rst``, ``28-top-timing-stage.rst``,
 ``29-release.rst``, ``30-release-1.0.1.rst``,
 ``31-derivative-placement.rst``, ``32-derivative-slice-route.rst``,
-``33-derivative-top-placement.rst``.
+``33-derivative-top-placement.rst``, ``34-allowance-rebuild.rst``.
 The placed pictures are ``qm_slice_placed.png``, ``qm_top_placed.png`` and
 ``qm_slice_p2048_placed.png`` (run 31) and ``qm_top_p2048_placed.png`` (run
 33),
