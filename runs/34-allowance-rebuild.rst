@@ -63,11 +63,19 @@ passes on both.
 
 The build ran slower than run 30's: the slice's detailed route took 1 h 24
 min (23:11 to about 00:35) with CI beside its start, and the top, started
-at about 01:25, was still routing again in its timing stage's folder at
-03:57 (the slew stage had added 2 buffers and routed once more, 03:06 to
-03:38). The session ended there, so the top's final database, both top
-sign-off runs and the own checks were not reached. The structure check has
-therefore not yet run on either top's final netlist with the narrowed list.
+at about 01:25, routed again in its slew stage (2 buffers, 03:06 to 03:38)
+and in its timing stage (03:38 to about 04:05). The top's final database was written at 04:06:56, and ``signoff run
+signoff/qm_top.toml --only structure -j 4 --out
+build/signoff/qm_top.structure`` on it gave::
+
+  PASS  structure    7 of 7 items passed, 50 s
+          note: constant outputs that are listed: 24
+  SIGNOFF PARTIAL qm_top (not signed off): 1 passed; not run: ...
+
+so the final netlist holds constants on exactly the 24 named bits and on no
+other output. The session ended before the top's views, the ECO top, both
+whole top sign-off runs and the own checks, so ``qm_top_eco``'s structure
+check with the narrowed list has not run, and neither top has a whole run.
 The stages that finished keep their SHA-1 files in the build folder, so a
 later ``make signoff`` on the same folder starts again at the top's timing
 stage.

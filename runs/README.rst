@@ -74,7 +74,7 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
 33  ``qm_top_p2048``         026ba61    detailed placement      -5.0      -71.9     +26.4     --       --    18,544 cells on early slice views,
                                                                                                              die 143,874 um2
 34  all four                 5e4502c    slices sign-off PASS;   +5.4      0         +4.5 FF   0        0     narrowed constant-output allowance;
-                                        top not finished                                                     top still routing at session end
+                                        top GDS, structure                                                   top structure passes (24 listed)
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -111,7 +111,7 @@ machine before it was read. Run 28's row gives the base top's sign-off
 figures; its DRC column counts M4.W.3 markers (none). Run 29's row does
 the same; the slices' worst setup slack is +5.4 ps (base) and +5.3 ps
 (ECO). Run 34's row gives the base slice's sign-off figures; the session
-ended while its top was in the routed timing stage.
+ended after the top's final stage and its structure check.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,

@@ -32,9 +32,11 @@ from every bit of the dequeue address buses `egrJ_rsp_addr` to the 24 bits
 that the top's netlist ties low, each a bit that the link's slice base
 fixes (the comment in `signoff/qm_top.toml` gives them). No RTL, constraint
 or layout changed. Run 34 rebuilt from an empty folder on it: both slices
-give SIGNOFF PASS with run 30's figures, but the session ended while the
-top was routing, so the tops have not yet had a whole run with the narrowed
-list, and no release after 1.0.1 is declared.
+give SIGNOFF PASS with run 30's figures, and the structure check on
+`qm_top`'s final netlist passes with the 24 listed constants and no other.
+The session ended before the ECO top and the whole top runs, so the tops
+have not yet had a whole run with the narrowed list, and no release after
+1.0.1 is declared.
 
 Release 1.0 (commit 5ad2c92, run 29) claimed the same four verdicts, but
 those of the tops came from `signoff run` started by hand, outside make.
