@@ -75,6 +75,8 @@ run level                    commit     stage reached           WNS (ps)  TNS (p
                                                                                                              die 143,874 um2
 34  all four                 5e4502c    slices sign-off PASS;   +5.4      0         +4.5 FF   0        0     narrowed constant-output allowance;
                                         top GDS, structure                                                   top structure passes (24 listed)
+35  all four                 5e4502c    GDS, sign-off PASS      +52.1     0         +4.6 FF   0        0     release 1.0.2: four SIGNOFF PASS, both
+                                                                                                             tops' structure 24 listed; own checks pass
 === ======================== ========== ======================= ========= ========= ========= ======== ===== ==================================
 
 Run 05's setup figure is the flow's view, in which ``scan_en`` is left free so
@@ -111,7 +113,9 @@ machine before it was read. Run 28's row gives the base top's sign-off
 figures; its DRC column counts M4.W.3 markers (none). Run 29's row does
 the same; the slices' worst setup slack is +5.4 ps (base) and +5.3 ps
 (ECO). Run 34's row gives the base slice's sign-off figures; the session
-ended after the top's final stage and its structure check.
+ended after the top's final stage and its structure check. Run 35 is
+``make signoff`` on run 34's build folder; its row gives the base top's
+sign-off figures.
 
 Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``03-admission.rst``, ``04-slice-placement.rst``, ``05-top-placement.rst``,
@@ -128,7 +132,8 @@ Records: ``01-first-synthesis.rst``, ``02-allocation-loop.rst``,
 ``27-bank-straps-in-flow.rst``, ``28-top-timing-stage.rst``,
 ``29-release.rst``, ``30-release-1.0.1.rst``,
 ``31-derivative-placement.rst``, ``32-derivative-slice-route.rst``,
-``33-derivative-top-placement.rst``, ``34-allowance-rebuild.rst``.
+``33-derivative-top-placement.rst``, ``34-allowance-rebuild.rst``,
+``35-release-1.0.2.rst``.
 The placed pictures are ``qm_slice_placed.png``, ``qm_top_placed.png`` and
 ``qm_slice_p2048_placed.png`` (run 31) and ``qm_top_p2048_placed.png`` (run
 33),

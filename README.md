@@ -10,16 +10,16 @@ registers are in `doc/interface.rst`.
 
 ![qm_top routed](runs/qm_top_routed.png)
 
-**Status.** Release 1.0.1 is commit f591aeb. Run 30 built it with `make
-signoff` from a fresh clone and an empty build folder, and every level of
-both revisions is signed off:
+**Status.** Release 1.0.2 is commit 5e4502c. Run 35 signed it off with
+`make signoff` on the build that run 34 made from an empty folder, and
+every level of both revisions is signed off:
 
 | configuration | verdict | checks |
 |---|---|---|
-| `qm_slice` | SIGNOFF PASS | 28 passed (run 30) |
-| `qm_slice_eco` | SIGNOFF PASS | 29 passed (run 30) |
-| `qm_top` | SIGNOFF PASS | 29 passed (run 30) |
-| `qm_top_eco` | SIGNOFF PASS | 30 passed (run 30) |
+| `qm_slice` | SIGNOFF PASS | 28 passed (run 35) |
+| `qm_slice_eco` | SIGNOFF PASS | 29 passed (run 35) |
+| `qm_top` | SIGNOFF PASS | 29 passed (run 35) |
+| `qm_top_eco` | SIGNOFF PASS | 30 passed (run 35) |
 
 `signoff/pending` is empty. The project's own checks pass on the same build
 in both revisions (see below). In a fresh clone the lock check has no
@@ -27,16 +27,14 @@ locked copy to compare and reads N/A; `signoff lock` in the working tree
 passes. The hand-off views of both revisions are written by `make handoff`,
 with a MANIFEST that names the commit.
 
-Since 1.0.1, commit 5e4502c narrows the tops' constant-output allowance
-from every bit of the dequeue address buses `egrJ_rsp_addr` to the 24 bits
-that the top's netlist ties low, each a bit that the link's slice base
-fixes (the comment in `signoff/qm_top.toml` gives them). No RTL, constraint
-or layout changed. Run 34 rebuilt from an empty folder on it: both slices
-give SIGNOFF PASS with run 30's figures, and the structure check on
-`qm_top`'s final netlist passes with the 24 listed constants and no other.
-The session ended before the ECO top and the whole top runs, so the tops
-have not yet had a whole run with the narrowed list, and no release after
-1.0.1 is declared.
+Release 1.0.2 builds with release 1.0.1's RTL, constraints and flow
+(commit f591aeb, run 30), and its layout, built again from an empty folder
+in run 34, gives run 30's slack, area and wire length. It changes the tops'
+sign-off configurations: the constant-output allowance names only the 24
+dequeue address bits that the top's netlist ties low, each a bit that the
+link's slice base fixes (the comment in `signoff/qm_top.toml` gives them),
+and the structure check on both tops' final netlists finds those 24 and no
+other constant output (run 35).
 
 Release 1.0 (commit 5ad2c92, run 29) claimed the same four verdicts, but
 those of the tops came from `signoff run` started by hand, outside make.
@@ -65,9 +63,11 @@ Slack is at SS 0.63 V 100 C with 5% OCV, the 10% bank derate and 35 ps of
 setup uncertainty. Routed figures are `signoff`'s, on extracted parasitics.
 Figures through the banks rest on typical-only models and are estimates.
 Each figure names the run that made it (records in `runs/`); run 29 is the
-build of commit 5ad2c92. Run 30, the build of 1.0.1, gave the same figures
-wherever it measured them: sign-off's, flat timing, the targets check and
-the scan shift simulation.
+build of commit 5ad2c92. Runs 30 and 35, the builds of 1.0.1 and 1.0.2,
+gave the same figures wherever they measured them: sign-off's, flat timing,
+the targets check and the scan shift simulation. Sign-off's power, an
+estimate, is the one figure that moved: 38.46 mW for the slice and
+313.01 mW for the top in run 35 (38.56 and 313.88 mW in run 30).
 
 | target | limit | base revision | ECO revision (reserved minimum) |
 |---|---|---|---|
@@ -110,7 +110,7 @@ that a head cache whose entry 0 never hits is found to differ (cycle 4) and
 that a head bank writing to the wrong address fails the dequeue lemma.
 
 The project's own checks (`make own-checks`, outside CI; `make
-own-checks-eco` for the ECO revision) pass on runs 29 and 30 in both
+own-checks-eco` for the ECO revision) pass on runs 29, 30 and 35 in both
 revisions, with the same figures. The
 scan shift simulation passes all 60 top chains and all 7 slice chains, the
 four-state check passes, and the targets pass (utilization, channels, SLVT
